@@ -134,7 +134,7 @@ Reset               Minimum length                          What it clears
 
 While the logic behind a port is in reset, that port accepts nothing: ``batchI_ready`` is low while the core reset or port ``i``'s se reset is in effect, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the cfg reset is in effect, and ``launch_valid`` is low while the core reset is in effect.
 
-**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic enters reset 22 ``core_clk`` cycles after the assertion (two synchronizer stages and a delay of 20 cycles), which is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 22 cycles after the release. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. The 32-cycle minimum gives the core logic at least 10 cycles in reset, enough to clear every pipeline and to let the FIFO read pointers follow the write pointers.
+**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic enters reset 22 ``core_clk`` cycles after the assertion (two synchronizer stages and a delay of 20 cycles), which is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 22 cycles after the release. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. The core logic stays in reset as long as the raw reset was asserted, within one cycle. The 32-cycle minimum is 30 ns, which is seven cycles of the slowest ``se_clk``, so every partition's se side sees the reset, and it leaves the core logic long enough in reset to clear every pipeline and to let the FIFO read pointers follow the write pointers.
 
 A core reset discards every record not yet launched, including batches in the FIFOs, which the core side holds empty while in reset. A wave in the launch register is dropped. Wave slots all return to the free pool.
 
@@ -170,7 +170,7 @@ Port                    Dir    Width    Meaning
 ``core_clk``            in     1        core clock from the top's tree (``scan_clk`` in shift mode)
 ``core_rst_n``          in     1        raw core reset, used only to close ``batch_ready``
 ``core_sync_rst_n``     in     1        the top's synchronized, delayed core reset, registered in ``core_clk``
-``batch_*``             as the top's ``batchI_*``
+``batch_*``             both   285      as the top's ``batchI_*``
 ``beat_valid``          out    1        a beat is offered, from a register
 ``beat_ready``          in     1        registered grant from the top's arbiter
 ``beat_node_id``        out    12       node of the beat's records

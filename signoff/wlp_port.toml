@@ -1,0 +1,33 @@
+# Donousa-WLP port partition
+include = "signoff/wlp_port.limits.toml"
+design = "designs/wlp_port.json"
+
+[files]
+synth = "build/flow/wlp_port/results/asap7/wlp_port/base/1_synth.v"
+odb = "build/flow/wlp_port/results/asap7/wlp_port/base/6_final.odb"
+gds = "build/flow/wlp_port/results/asap7/wlp_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/wlp_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/wlp_port/shift.sdc"]
+
+# the SRAM lives in the top, whose RTL this bench also runs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "se_rst_n"]
+modes = ["func"]
+reason = "raw resets from outside pins, synchronized in each domain that uses them"
