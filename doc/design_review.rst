@@ -38,7 +38,7 @@ Findings
    * - R5
      - After the core reset is asserted, ``batch_ready`` stays high for two or three se cycles while the core logic is already in reset, so the port accepts batches that the reset discards.
      - serious
-     - The raw core reset closes every ``batch_ready`` first. The core logic enters reset 22 core cycles later, longer than four cycles of the slowest ``se_clk``.
+     - The raw core reset closes every ``batch_ready`` first. The core logic is cleared 24 core cycles later, longer than four cycles of the slowest ``se_clk``.
      - ``core_reset`` (mid-traffic at every se ratio, no acceptance once core logic is in reset)
    * - R6
      - The east end of the band cannot hold the launch and skid registers, and the top's cell area was understated.

@@ -34,7 +34,7 @@ Port                        Dir    Width    Meaning
 
 A batch transfers on a rising edge of ``se_clk[i]`` at which ``batchI_valid`` and ``batchI_ready`` are both high. ``batchI_ready`` comes from a register and does not depend on ``batchI_valid``. A batch with an empty lane mask is accepted and carries no record. Indices of inactive lanes are ignored.
 
-A port accepts at most one batch per ``core_clk`` cycle on average, because its core side reads one batch per core cycle. Below 1.064 GHz a port that is not back-pressured by the top accepts a batch on every ``se_clk`` edge. Above it, ``batchI_ready`` drops on some cycles.
+A port accepts at most one batch per ``core_clk`` cycle on average, because its core side reads one batch per core cycle, and it sends at most one beat of eight records per core cycle to the top. Below 1.064 GHz a port that is not back-pressured by the top accepts a batch on every ``se_clk`` edge as long as each batch makes at most one beat. Above 1.064 GHz, or with batches of more than eight records, ``batchI_ready`` drops on some cycles.
 
 Launch port
 -----------
@@ -132,9 +132,9 @@ Reset               Minimum length                          What it clears
 ``cfg_rst_n``       4 ``cfg_clk`` cycles                    the AXI slave and CONTROL, TIMEOUT and BATCH_AGE
 =================== ======================================= =======================================================================
 
-While the logic behind a port is in reset, that port accepts nothing: ``batchI_ready`` is low while the core reset or port ``i``'s se reset is in effect, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the cfg reset is in effect, and ``launch_valid`` is low while the core reset is in effect.
+While the logic behind a port is in reset, that port accepts nothing. ``batchI_ready`` is low from at most four ``se_clk[i]`` cycles after ``core_rst_n`` or ``se_rst_n[i]`` falls until the logic behind it has left reset, as described below. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the synchronized cfg reset is in effect, and ``launch_valid`` is low while the core logic is in reset.
 
-**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic enters reset 22 ``core_clk`` cycles after the assertion (two synchronizer stages and a delay of 20 cycles), which is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 22 cycles after the release. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. The core logic stays in reset as long as the raw reset was asserted, within one cycle. The 32-cycle minimum is 30 ns, which is seven cycles of the slowest ``se_clk``, so every partition's se side sees the reset, and it leaves the core logic long enough in reset to clear every pipeline and to let the FIFO read pointers follow the write pointers.
+**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic is cleared on the 24th ``core_clk`` edge after the assertion (two synchronizer stages, a delay of 20 cycles and two register stages), or the 25th where the synchronizer resolves late. That is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 24 or 25 cycles after the release. Until the core logic is cleared, the launch port goes on working. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. The core logic stays in reset as long as the raw reset was asserted, within one cycle. The 32-cycle minimum is 30 ns, which is seven cycles of the slowest ``se_clk``, so every partition's se side sees the reset, and it leaves the core logic long enough in reset to clear every pipeline and to let the FIFO read pointers follow the write pointers.
 
 A core reset discards every record not yet launched, including batches in the FIFOs, which the core side holds empty while in reset. A wave in the launch register is dropped. Wave slots all return to the free pool.
 

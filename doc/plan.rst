@@ -21,7 +21,7 @@ Stage   Unit                Clock      Function
 5       ``wlp_beat_queue``  core_clk   Four-entry beat queue and the output register that drives ``beat_*``.
 ======= =================== ========== ===================================================================================
 
-The core side reads at most one FIFO entry per core cycle, so a port sustains at most one batch per core cycle. The depth of eight covers the pointer round trip (two synchronizer stages each way, the registered read and the ``batch_ready`` register) for any ``se_clk`` up to ``core_clk``, so such a port streams a batch on every ``se_clk`` edge while the top takes its beats.
+The core side reads at most one FIFO entry per core cycle, so a port sustains at most one batch per core cycle. The depth of eight covers the pointer round trip (two synchronizer stages each way, the registered read and the ``batch_ready`` register) for any ``se_clk`` up to ``core_clk``, so such a port streams a batch on every ``se_clk`` edge while the top takes its beats and each batch makes at most one beat. The coalescer sends one beat per core cycle, so a stream of batches with more than eight active lanes is accepted at about half a batch per core cycle.
 
 Top
 ~~~
@@ -41,7 +41,7 @@ E       ``wlp_launcher``        Pops a wave, reads its slot from all eight banks
 \       ``wlp_axi_regs``        AXI4-Lite slave on ``cfg_clk`` with the registers of the interface.
 ======= ======================= =====================================================================================
 
-A full wave's last write, at the end of stage C, reaches the launch port in at most four cycles while ``launch_ready`` is high: the ready-queue push, the read issue and the read data into the launch register. The queue takes at most one push and gives one pop per cycle, so while ``launch_ready`` stays high it does not grow and the bound of six cycles in the interface holds. At one beat per core cycle the top launches 8.0 records per cycle, which is 8.5 G records/s at 1.064 GHz.
+A full wave's last write, at the end of stage C, reaches the launch port in at most five cycles while ``launch_ready`` is high: the push register, the ready-queue head, the read issue and the read data into the launch register. The queue takes at most one push and gives one pop per cycle, so while ``launch_ready`` stays high it does not grow and the bound of six cycles in the interface holds. At one beat per core cycle the top launches 8.0 records per cycle, which is 8.5 G records/s at 1.064 GHz.
 
 ``NODE_CONTEXTS`` sets the number of contexts. The planned value is 24, and 16 to 32 are accepted. The build uses the value that brings the top nearest its planned 19,000 cells (see Floorplan).
 
@@ -75,7 +75,7 @@ Every reset is synchronized where it is used, and every register resets synchron
 
 The minimum lengths in the interface follow from the slowest ``se_clk`` (4 ns):
 
-- The raw core reset reaches each partition's se side through two synchronizer stages and the ``batch_ready`` register, so ``batch_ready`` falls within four se cycles (16 ns, 17 core cycles). The core logic enters reset 22 core cycles (20.7 ns) after the assertion, so no batch is accepted once any core logic is in reset.
+- The raw core reset reaches each partition's se side through two synchronizer stages and the ``batch_ready`` register, so ``batch_ready`` falls within four se cycles (16 ns, 17 core cycles). The core logic is cleared 24 core cycles (22.6 ns) after the assertion, so no batch is accepted once any core logic is in reset.
 - On release, ``batch_ready`` waits for the state of the partition's own core logic, passed through two se synchronizer stages. A fast port therefore cannot reopen while the delayed core reset still holds its FIFO empty.
 - The core reset's minimum of 32 core cycles (30 ns) lets the slowest se side capture it and keeps the core logic in reset for at least 31 cycles.
 - An se reset needs four se cycles to pass its synchronizer. Its handshake with the core side then takes at most 16 core cycles and 8 se cycles, while ``batch_ready`` stays low.

@@ -1,0 +1,89 @@
+// Ready queue
+module wlp_ready_queue
+  import wlp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        push_valid,
+  input  logic [SLOT_WIDTH-1:0]       push_slot,
+  input  logic [NODE_WIDTH-1:0]       push_node_id,
+  input  logic [WAVE_COUNT_WIDTH-1:0] push_count,
+  input  logic                        pop,
+  output logic                        head_valid,
+  output logic [SLOT_WIDTH-1:0]       head_slot,
+  output logic [NODE_WIDTH-1:0]       head_node_id,
+  output logic [WAVE_COUNT_WIDTH-1:0] head_count
+);
+
+  localparam int ENTRY_BITS = SLOT_WIDTH + NODE_WIDTH + WAVE_COUNT_WIDTH;
+
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] entries;
+  logic [SLOT_WIDTH:0]              write_pointer;
+  logic [SLOT_WIDTH:0]              read_pointer;
+  logic [SLOTS-1:0]                 write_select;
+  logic [SLOTS-1:0]                 read_select;
+  logic [ENTRY_BITS-1:0]            read_entry;
+  logic                             stored;
+  logic                             load_head;
+  logic                             head_clk;
+
+  // Decode the pointers
+  assign write_select = {SLOTS{push_valid}} & (SLOTS'(1) << write_pointer[SLOT_WIDTH-1:0]);
+  assign read_select = SLOTS'(1) << read_pointer[SLOT_WIDTH-1:0];
+
+  // Write each entry on its own gated clock
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_entry
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_data;
+
+    wlp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {push_slot, push_node_id, push_count};
+    end
+
+    assign entries[entry] = entry_data;
+  end
+
+  // Read through an AND-OR mux on the decoded pointer
+  always_comb begin
+    read_entry = '0;
+    for (int entry = 0; entry < SLOTS; entry++) begin
+      read_entry = read_entry | (entries[entry] & {ENTRY_BITS{read_select[entry]}});
+    end
+  end
+
+  // Refill the head register whenever it empties or pops
+  assign stored = write_pointer != read_pointer;
+  assign load_head = stored & (~head_valid | pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push_valid) write_pointer <= write_pointer + 1'b1;
+      if (load_head) read_pointer <= read_pointer + 1'b1;
+      if (~head_valid | pop) head_valid <= stored;
+    end
+  end
+
+  wlp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_slot, head_node_id, head_count} <= read_entry;
+  end
+
+endmodule
