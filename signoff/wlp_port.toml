@@ -3,7 +3,7 @@ include = "signoff/wlp_port.limits.toml"
 design = "designs/wlp_port.json"
 
 [files]
-synth = "build/flow/wlp_port/results/asap7/wlp_port/base/1_synth.v"
+synth = "build/flow/wlp_port/results/asap7/wlp_port/base/1_2_yosys.v"
 odb = "build/flow/wlp_port/results/asap7/wlp_port/base/6_final.odb"
 gds = "build/flow/wlp_port/results/asap7/wlp_port/base/6_final.gds"
 
@@ -31,3 +31,36 @@ scheme = "reset"
 from = ["core_rst_n", "se_rst_n"]
 modes = ["func"]
 reason = "raw resets from outside pins, synchronized in each domain that uses them"
+
+# Port budgets of the partition: 45% outside on the record-batch side, 60% in the top on the beat side
+[[timing.port]]
+name = "batch*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0

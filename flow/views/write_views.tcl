@@ -1,0 +1,36 @@
+# Partition views
+
+set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
+set view_dir $::env(VIEW_DIR)
+set cell $::env(DESIGN_NAME)
+puts "write_views: $cell from [file tail $source], $corner corner"
+
+# Load one corner only. With several loaded, every view takes the slow clock-to-output.
+source $::env(PLATFORM_TCL)
+switch -- $corner {
+  slow { set libs $::env(SLOW_LIB_FILES) }
+  fast { set libs $::env(FAST_LIB_FILES) }
+  default { utl::error FLW 901 "unknown view corner $corner" }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $source
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the view constraints, which set no driving cell
+read_sdc [file join [file dirname [info script]] $cell.sdc]
+estimate_parasitics -placement
+
+# Write the timing model
+set lib_file [file join $view_dir ${cell}_$corner.lib]
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $lib_file
+puts "write_views: wrote [file tail $lib_file]"
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+  set lef_file [file join $view_dir $cell.lef]
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  puts "write_views: wrote [file tail $lef_file]"
+}

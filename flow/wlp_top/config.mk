@@ -1,0 +1,58 @@
+# wlp_top flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/wlp_top
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME = wlp_top
+export DESIGN_NICKNAME = wlp_top
+export PLATFORM = asap7
+
+# Sources
+DESIGN_JSON := $(PROJECT_DIR)/designs/wlp_top.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export SCAN_EN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 940
+
+# NODE_CONTEXTS = 16 brings the top nearest its planned cell count (24,297 cells against 27,709 at 24).
+# Remove the override once the RTL default is 16.
+export VERILOG_TOP_PARAMS ?= NODE_CONTEXTS 16
+
+# Macros: the launch-buffer SRAM has a typical view only, the partition has its placed views
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+PORT_VIEWS := $(PROJECT_DIR)/build/flow/wlp_port_views
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/wlp_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SYNTH_BLACKBOXES = wlp_port
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/wlp_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_VIEWS)/wlp_port_fast.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_partition.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export PORT_STRIP_ROWS = 4
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 5.4
+export M6_STRAP_OFFSET = 1.0
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,146 @@
+# Top pins
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Derive the partition columns and the band from the outline
+set port_master [$db findMaster wlp_port]
+set port_width [expr {[$port_master getWidth] / double($dbu)}]
+set port_height [expr {[$port_master getHeight] / double($dbu)}]
+set pitch [expr {($die_width - $port_width) / 3.0}]
+set strip [expr {$::env(PORT_STRIP_ROWS) * 0.27}]
+set band_bottom [expr {$strip + $port_height}]
+set band_top [expr {$die_height - $strip - $port_height}]
+
+proc bus_bits {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc pin_at {name layer x y} {
+  switch -- $layer {
+    M4 { set size {0.192 0.024} }
+    M5 { set size {0.024 0.192} }
+    M6 { set size {0.256 0.032} }
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+}
+
+# Place each record-batch pin straight out from the partition pin that it feeds. North copies
+# are R0 and south copies MX, so a pin keeps its x in both rows.
+set placed 0
+foreach mterm [$port_master getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  if {[$box yMax] != [$port_master getHeight]} {
+    continue
+  }
+  set name [$mterm getName]
+  set offset [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  for {set port 0} {$port < 8} {incr port} {
+    switch -glob -- $name {
+      batch_* { set top_name [string map [list batch_ batch${port}_] $name] }
+      se_clk - se_rst_n { set top_name "$name\[$port\]" }
+      default { continue }
+    }
+    set x [expr {($port % 4) * $pitch + $offset}]
+    set y [expr {$port < 4 ? $die_height : 0.0}]
+    pin_at $top_name M5 $x $y
+    incr placed
+  }
+}
+puts "Pins: $placed record-batch and se pins at the partitions' outer edges"
+
+# Collect the M4 tracks of the band, half a micron in from its edges, and the M6 tracks that
+# keep clear of the M6 supply straps over partitions 3 and 7 next to the band
+proc tracks {first last offset pitch step} {
+  set list {}
+  for {set y [expr {$offset + ceil(($first - $offset) / $pitch) * $pitch}]} {$y <= $last} \
+      {set y [expr {$y + $step * $pitch}]} {
+    lappend list $y
+  }
+  return $list
+}
+set band_tracks [tracks [expr {$band_bottom + 0.5}] [expr {$band_top - 0.5}] 0.012 0.048 2]
+
+proc clear_of_straps {ys} {
+  set pitch $::env(M6_STRAP_PITCH)
+  set pair [expr {2 * $::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING)}]
+  set clear {}
+  foreach y $ys {
+    set phase [expr {fmod($y - $::env(M6_STRAP_OFFSET) + 0.2, $pitch)}]
+    if {$phase > $pair + 0.4} {
+      lappend clear $y
+    }
+  }
+  return $clear
+}
+
+# Spread a list of pins evenly over a list of tracks on one edge
+proc place_edge {names layer x tracks} {
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {double([llength $tracks]) / $count}]
+  if {$step < 1.0} {
+    utl::error FLW 831 "$count pins on $layer need $count tracks, found [llength $tracks]"
+  }
+  set index 0
+  foreach name $names {
+    pin_at $name $layer $x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    incr index
+  }
+}
+
+# Order the launch port from south to north with its controls in the middle of the band. Bits
+# that the band's M4 tracks cannot take go to M6 over partition 7 (low bits) and partition 3 (high bits).
+set launch [concat \
+  [bus_bits launch_index 0 255] \
+  launch_valid launch_ready [bus_bits launch_count 0 5] [bus_bits launch_node_id 0 11] \
+  [bus_bits launch_index 256 511]]
+set spill [expr {max(0, [llength $launch] - [llength $band_tracks])}]
+set south_count [expr {$spill / 2}]
+set north_count [expr {$spill - $south_count}]
+set south_tracks [clear_of_straps [tracks [expr {$band_bottom - 20.0}] [expr {$band_bottom - 0.5}] 0.016 0.064 2]]
+set north_tracks [clear_of_straps [tracks [expr {$band_top + 0.5}] [expr {$band_top + 20.0}] 0.016 0.064 2]]
+set south_tracks [lrange $south_tracks end-[expr {$south_count - 1}] end]
+set north_tracks [lrange $north_tracks 0 [expr {$north_count - 1}]]
+place_edge [lrange $launch 0 [expr {$south_count - 1}]] M6 $die_width $south_tracks
+place_edge [lrange $launch $south_count end-$north_count] M4 $die_width $band_tracks
+place_edge [lrange $launch end-[expr {$north_count - 1}] end] M6 $die_width $north_tracks
+puts "Pins: [llength $launch] launch pins on the east edge, $spill of them on M6 beside the band"
+
+# Order the west edge: AXI write side, clocks, resets and test controls, AXI read side, with the
+# scan chain ends at the two ends
+set west [concat \
+  [bus_bits scan_in 0 36] \
+  axi_awvalid axi_awready [bus_bits axi_awaddr 0 11] \
+  axi_wvalid axi_wready [bus_bits axi_wdata 0 31] [bus_bits axi_wstrb 0 3] \
+  axi_bvalid axi_bready [bus_bits axi_bresp 0 1] \
+  core_rst_n cfg_rst_n core_clk cfg_clk scan_clk test_mode scan_en \
+  axi_arvalid axi_arready [bus_bits axi_araddr 0 11] \
+  axi_rvalid axi_rready [bus_bits axi_rdata 0 31] [bus_bits axi_rresp 0 1] \
+  [bus_bits scan_out 0 36]]
+place_edge $west M4 0.0 $band_tracks
+puts "Pins: [llength $west] pins on the west edge"
+
+# Stop on a port that has no pin
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {SIGNAL CLOCK} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 832 "ports without a pin: [lrange $unplaced 0 9]"
+}
