@@ -32,6 +32,11 @@ from = ["core_rst_n", "se_rst_n"]
 modes = ["func"]
 reason = "raw resets from outside pins, synchronized in each domain that uses them"
 
+# Clock ports are driven by the top's clock tree
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
 # Port budgets of the partition: 45% outside on the record-batch side, 60% in the top on the beat side
 [[timing.port]]
 name = "batch*"
