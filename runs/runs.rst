@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner with 5% OCV and 28 ps setup uncertainty, in ps, for core_clk unless the row says otherwise. Hold is the worst hold slack at the fast corner. Overflow is the global router's, and DRC is the router's violation count. Area is the standard-cell area in um2 without taps. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - port-place-1
+     - wlp_port
+     - 18f66b3
+     - detailed placement, ideal clocks
+     - +37.7
+     - 0
+     - -
+     - -
+     - -
+     - 3400.5
+     - :doc:`port_place_1`
