@@ -1,7 +1,7 @@
 # Donousa-WLP build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 BUILD_DIR := $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS in its own settings, so the whole list goes on the command line.
@@ -16,12 +16,13 @@ flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 check = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
+step = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(3)
 
 PORT_RESULTS := $(BUILD_DIR)/wlp_port/results/asap7/wlp_port/base
 
-.PHONY: synth-port floorplan-port gp-port place-port
+.PHONY: synth-port floorplan-port gp-port place-port cts-port grt-port route-port final-port
 .PHONY: check-port-constraints check-port-floorplan check-port-floorplan-case timing-port early-port
-.PHONY: ci-flow clean-port
+.PHONY: report-port views-port-final ci-flow clean-port
 
 # Port partition stages
 synth-port:
@@ -35,6 +36,53 @@ gp-port:
 
 place-port:
 	$(call flow,wlp_port) place
+
+# Each later stage starts again from the saved database of the stage before
+$(PORT_RESULTS)/3_place.odb:
+	$(call flow,wlp_port) place
+
+$(PORT_RESULTS)/4_cts.odb: | $(PORT_RESULTS)/3_place.odb
+	$(call flow,wlp_port) do-cts
+
+$(PORT_RESULTS)/5_route.odb: | $(PORT_RESULTS)/4_cts.odb
+	$(call flow,wlp_port) do-route
+
+$(PORT_RESULTS)/6_final.odb: | $(PORT_RESULTS)/5_route.odb
+	$(call flow,wlp_port) do-finish
+	$(call flow,wlp_port) do-gds
+
+cts-port: | $(PORT_RESULTS)/3_place.odb
+	$(call flow,wlp_port) do-cts
+
+grt-port: | $(PORT_RESULTS)/4_cts.odb
+	$(call flow,wlp_port) do-grt
+
+route-port: | $(PORT_RESULTS)/4_cts.odb
+	$(call flow,wlp_port) do-route
+
+final-port: | $(PORT_RESULTS)/5_route.odb
+	$(call flow,wlp_port) do-finish
+	$(call flow,wlp_port) do-gds
+
+# Report a saved stage at each corner, for example make report-port STAGE=5_1_grt
+STAGE ?= 6_final
+report = $(call step,wlp_port,common/report_stage.tcl,report_$(STAGE)_$(1)) \
+	REPORT_ODB=$(STAGE).odb REPORT_CORNER=$(1)
+
+report-port:
+	$(call report,slow)
+	$(call report,fast)
+	$(call report,typical)
+
+# Partition views of the routed layout, one session a corner
+PORT_VIEW_DIR := $(BUILD_DIR)/wlp_port/views
+port_view = $(call step,wlp_port,wlp_port/write_views.tcl,views_$(1)) \
+	VIEW_CORNER=$(1) VIEW_DIR=$(PORT_VIEW_DIR) VIEW_SDC_FILE=$(CURDIR)/flow/views/wlp_port.sdc
+
+views-port-final: | $(PORT_RESULTS)/6_final.odb
+	$(call port_view,slow)
+	$(call port_view,fast)
+	$(call port_view,typical)
 
 # Port partition checks
 check-port-constraints: gp-port
@@ -63,3 +111,8 @@ ci-flow: check-port-constraints check-port-floorplan check-port-floorplan-case
 
 clean-port:
 	rm -rf $(BUILD_DIR)/wlp_port
+
+# Top level, own checks and continuous integration
+include flow/wlp_top/top.mk
+include checks/checks.mk
+include ci.mk

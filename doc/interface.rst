@@ -64,7 +64,7 @@ A full wave reaches the launch port at most 6 ``core_clk`` cycles after the cycl
 
 A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64`` core cycles while ``launch_ready`` is high.
 
-The top holds up to ``NODE_CONTEXTS`` (24 in this build) open waves, one per node. A record of a node that has no open wave opens one. When all contexts are in use, the context whose oldest record is oldest is evicted: its partial wave is queued for launch and the context is given to the new node. A partition holds up to four partial beats, one per node, and evicts its oldest the same way.
+The top holds up to ``NODE_CONTEXTS`` (16 in this build) open waves, one per node. A record of a node that has no open wave opens one. When all contexts are in use, the context whose oldest record is oldest is evicted: its partial wave is queued for launch and the context is given to the new node. A partition holds up to four partial beats, one per node, and evicts its oldest the same way.
 
 Throughput
 ----------

@@ -43,7 +43,7 @@ E       ``wlp_launcher``        Pops a wave, reads its slot from all eight banks
 
 A full wave's last write, at the end of stage C, reaches the launch port in at most five cycles while ``launch_ready`` is high: the push register, the ready-queue head, the read issue and the read data into the launch register. The queue takes at most one push and gives one pop per cycle, so while ``launch_ready`` stays high it does not grow and the bound of six cycles in the interface holds. At one beat per core cycle the top launches 8.0 records per cycle, which is 8.5 G records/s at 1.064 GHz.
 
-``NODE_CONTEXTS`` sets the number of contexts. The planned value is 24, and 16 to 32 are accepted. The build uses the value that brings the top nearest its planned 19,000 cells (see Floorplan).
+``NODE_CONTEXTS`` sets the number of contexts. The planned value is 24, and 16 to 32 are accepted. The build uses 16, the value that brings the top nearest its planned 19,000 cells: its first synthesis gave 24,297 cells at 16 contexts against 27,709 at 24, with the partitions as black boxes. The top is therefore larger than planned at every accepted value.
 
 Write loop
 ~~~~~~~~~~

@@ -2,7 +2,7 @@
 module wlp_top
   import wlp_pkg::*;
 #(
-  parameter int NODE_CONTEXTS = 24
+  parameter int NODE_CONTEXTS = 16
 ) (
   input  logic                                batch0_valid,
   output logic                                batch0_ready,
