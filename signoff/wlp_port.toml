@@ -69,3 +69,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_ack", "u_fifo.read_gray", "u_fifo.write_gray", "u_fifo.write_hold", "core_running"]
+reason = "Gray pointers, the se reset handshake and the core running state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].word"]
+to = ["u_fifo.read_data"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
