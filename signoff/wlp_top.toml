@@ -16,6 +16,10 @@ sdc = ["flow/wlp_top/func.sdc"]
 name = "shift"
 sdc = ["flow/wlp_top/shift.sdc"]
 
+# The partition, hardened once and placed eight times. Its views come from its own flow.
+[[macro]]
+name = "wlp_port"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
@@ -31,3 +35,33 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "se_rst_n"]
 modes = ["func"]
 reason = "raw resets from outside pins, synchronized in each domain that uses them"
+
+# Clock ports
+[[timing.port]]
+name = "*clk*"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan ports carry nothing in the functional mode and get a nominal tenth of their domain's period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# Drivers and loads of the functional ports, whose budgets are the specification's
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# The tester drives and samples every port in shift mode, with half the shift period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
