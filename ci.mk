@@ -2,11 +2,11 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci ci-function-port ci-function-top ci-early-port ci-early-top ci-checks
+.PHONY: ci ci-function-port ci-function-top ci-layout ci-checks
 
-# Run the function checks of both levels beside the partition flow
+# Run the function checks of both levels beside the layout steps
 ci:
-	$(MAKE) --no-print-directory -j4 ci-function-port ci-function-top ci-early-port ci-early-top ci-checks NUM_CORES=6
+	$(MAKE) --no-print-directory -j3 ci-function-port ci-function-top ci-layout NUM_CORES=8
 	@echo "CI: every step passed"
 
 # Lock, design, bench and mutants at each level
@@ -16,15 +16,16 @@ ci-function-port:
 ci-function-top:
 	signoff run signoff/wlp_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
 
-# Partition through global placement, with its constraint, supply and floorplan checks
-ci-early-port: ci-flow
+# Flow steps share build folders, so they run one after another: the partition through global
+# placement with its constraint, supply and floorplan checks and its early sign-off, then the
+# top's synthesis on the placed partition's views and the top's early sign-off
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow
 	signoff run signoff/wlp_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
-
-# Top constraints on its synthesized netlist
-ci-early-top:
-	$(call flow,wlp_top) synth
+	$(MAKE) --no-print-directory -j1 synth-top
 	signoff run signoff/wlp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory -j1 ci-checks
 
-# Own checks that need no layout, and their bad inputs
+# Own checks that need no finished layout, and their bad inputs
 ci-checks:
 	$(MAKE) --no-print-directory xprop xprop-case

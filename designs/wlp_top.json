@@ -92,6 +92,7 @@
   "spec": "doc/plan.rst",
   "model": "model/wlp_model.sv",
   "macros": [
+    "wlp_port",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

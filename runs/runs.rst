@@ -28,3 +28,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - 3400.5
      - :doc:`port_place_1`
+   * - port-signoff-1
+     - wlp_port
+     - this record's commit
+     - GDS, whole sign-off run
+     - +41.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3687.6
+     - :doc:`port_signoff_1`
+   * - top-place-1
+     - wlp_top
+     - this record's commit
+     - detailed placement, ideal clocks
+     - -23.2
+     - -66.9
+     - -
+     - -
+     - -
+     - 4607
+     - :doc:`top_place_1`

@@ -1,9 +1,10 @@
 # Layout picture view settings
 
-# Size the picture at about 1,000 pixels across the longer side
+# Size the picture at PICTURE_WIDTH pixels (700 by default) across the longer side
 set box [[ord::get_db_block] getBBox]
 set longest [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
-set resolution [expr {$longest / 1000.0}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 700}]
+set resolution [expr {$longest / double($width)}]
 
 gui::clear_highlights -1
 gui::clear_selections

@@ -41,27 +41,83 @@ proc driver_of {net} {
   return ""
 }
 
+# Sort by the anchor of each flop, which is its own place, or the centre of its clock leaf once the
+# tree is built. Flops that share an anchor stay together in the order of their own places.
+proc anchor_of {inst} {
+  if {[dict exists $::scan_anchors $inst]} {
+    return [dict get $::scan_anchors $inst]
+  }
+  return [concat [$inst getLocation] 0]
+}
+
 # Order flops up one half of a strip and down the other, in bands of rows, so both ends stay near the pins
 proc serpentine {flops band direction} {
   set keyed {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
+    lassign [anchor_of $inst] x y group
     set row [expr {int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    set sign [expr {$row % 2 ? -1 : 1}]
+    lappend keyed [list $row [expr {$sign * $x}] $group [expr {$sign * [lindex [$inst getLocation] 0]}] $inst]
   }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -$direction -index 0 $keyed]
-  return [lmap item $keyed { lindex $item 2 }]
+  if {![dict size $::scan_anchors]} {
+    return [lmap item $keyed { lindex $item 4 }]
+  }
+
+  # Walk each leaf from the flop nearest to the end of the chain so far
+  set order {}
+  set group ""
+  set members {}
+  foreach item [concat $keyed [list {{} {} end}]] {
+    if {[lindex $item 2] ne $group && [llength $members]} {
+      lappend order {*}[nearest_first $members [lindex $order end]]
+      set members {}
+    }
+    set group [lindex $item 2]
+    lappend members [lindex $item 4]
+  }
+  return $order
+}
+
+proc nearest_first {flops previous} {
+  set order {}
+  if {$previous eq ""} {
+    set previous [lindex $flops 0]
+  }
+  lassign [$previous getLocation] x0 y0
+  while {[llength $flops]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $flops $best]
+    lappend order $inst
+    set flops [lreplace $flops $best $best]
+    lassign [$inst getLocation] x0 y0
+  }
+  return $order
 }
 
 proc split_by_x {flops parts} {
-  set keyed [lsort -integer -index 0 [lmap inst $flops { list [lindex [$inst getLocation] 0] $inst }]]
+  set keyed [lmap inst $flops { list [lindex [anchor_of $inst] 0] [lindex [$inst getLocation] 0] $inst }]
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   set count [llength $keyed]
   set groups {}
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last [expr {($part + 1) * $count / $parts - 1}]
-    lappend groups [lmap item [lrange $keyed $first $last] { lindex $item 1 }]
+    lappend groups [lmap item [lrange $keyed $first $last] { lindex $item 2 }]
   }
   return $groups
 }
@@ -85,6 +141,33 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain_of $inst]} {
     utl::error FLW 823 "[$inst getName] is in no scan domain of SCAN_CHAIN_CLOCKS"
   }
+}
+
+# Anchor each flop at the centre of its clock leaf when asked to after the tree is built. Flops of one
+# leaf then follow each other in the chain, and a shift path joins two leaves only where the chain
+# moves on to the next cluster, which keeps the skew of the tree out of most shift hold paths.
+set ::scan_anchors {}
+if {[info exists ::scan_group_by_leaf] && $::scan_group_by_leaf} {
+  set leaves {}
+  dict for {inst clock} $domain_of {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set group 0
+  dict for {net flops} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $flops]
+    incr group
+    foreach inst $flops {
+      dict set ::scan_anchors $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group]
+    }
+  }
+  puts "Scan anchors: [dict size $leaves] clock leaves"
 }
 
 # Cut each domain into strips of equal count, one chain each, ordered in bands of eight rows
@@ -117,6 +200,7 @@ foreach index [lsort -integer [dict keys $chains]] {
 
   # Link each flop's SI to the QN before it
   set length 0
+  set leaf_changes 0
   set previous ""
   foreach inst $order {
     set shift_in [$inst findITerm SI]
@@ -127,6 +211,9 @@ foreach index [lsort -integer [dict keys $chains]] {
       lassign [$previous getLocation] x0 y0
       lassign [$inst getLocation] x1 y1
       incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr leaf_changes
+      }
     }
     set previous $inst
   }
@@ -134,27 +221,50 @@ foreach index [lsort -integer [dict keys $chains]] {
   # Step back past an output buffer on scan_out, then take its input off the tie cell
   set out_net [net_of_port $block "scan_out\[$index\]"]
   set sink [$block findBTerm "scan_out\[$index\]"]
+  set buffered 0
   while {[set driver [driver_of $out_net]] ne ""} {
     set inst [$driver getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       set sink [$inst findITerm A]
       set out_net [$sink getNet]
-    } elseif {[string match TIE* [[$inst getMaster] getName]]} {
+      set buffered 1
+    } elseif {[regexp {^(TIE|SDFH)} [[$inst getMaster] getName]]} {
       break
     } else {
-      utl::error FLW 824 "scan_out\[$index\] is driven by [$inst getName], not by a tie cell"
+      utl::error FLW 824 "scan_out\[$index\] is driven by [$inst getName], not by a tie cell or a scan flop"
     }
+  }
+
+  # Put a buffer between the port and the last flop where the placer left none, because the tie cell
+  # that drove the port before stitching needed no port buffer
+  if {!$buffered} {
+    set port $sink
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] \
+      "scan_out${index}_buffer"]
+    set port_net [odb::dbNet_create $block "scan_out${index}_port"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sink [$buffer findITerm A]
   }
   $sink disconnect
   $sink connect $shift_net
-  if {[set tie [driver_of $out_net]] ne "" && [llength [$out_net getITerms]] == 1} {
+  set tie [driver_of $out_net]
+  if {$tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]] && [llength [$out_net getITerms]] == 1} {
     odb::dbInst_destroy [$tie getInst]
     odb::dbNet_destroy $out_net
   }
 
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "Scan chain %d: %s, %d flops, %.0f um between flops, ends on %s" $index \
-    [lindex $chain_clocks $index] [llength $order] [expr {double($length) / $dbu}] [[lindex $order end] getName]]
+  puts [format "Scan chain %d: %s, %d flops, %.0f um between flops, %d changes of clock net, ends on %s" \
+    $index [lindex $chain_clocks $index] [llength $order] [expr {double($length) / $dbu}] $leaf_changes \
+    [[lindex $order end] getName]]
 }
 
 # Put the placer's port buffers on the supply nets

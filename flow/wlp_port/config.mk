@@ -21,6 +21,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -33,6 +34,7 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.05
 export CORE_MARGIN = 1.08
+export LAYOUT_GROWTH_PCT = 2
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -46,7 +48,20 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = se_clk se_clk core_clk core_clk
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_wire.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
+export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
+
+# Timing repair, after the tree and at global route
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -66,12 +66,11 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $top_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-# Time a free scan_en in both domains, since it reaches their scan flops and clock gates
+# Leave the paths of a free scan_en untimed. It is free only in the flow, so that the shift paths get
+# hold repair, and sign-off holds it constant in both modes. Timed at the core period, its fan-out to
+# every scan flop drew setup repair that no mode needs.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set_input_delay {*}$se_outside -max $batch_delay [get_ports scan_en]
-  set_input_delay {*}$core_outside -max $top_delay -add_delay [get_ports scan_en]
-  set_input_delay {*}$se_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # Raw resets

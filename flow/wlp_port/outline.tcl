@@ -21,19 +21,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Add the cells that the clock tree, hold repair and timing repair will bring, so that the routed
+# partition, not the placed one, comes to the planned utilization
+set layout_area [expr {($cell_area + $scan_growth) * (1.0 + $::env(LAYOUT_GROWTH_PCT) / 100.0)}]
+
 # Estimate the taps from the row count and the platform's tap step of 25 um
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set row_height 0.27
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
+set core_area [expr {$layout_area / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set width [expr {sqrt($core_area / $aspect)}]
   set height [expr {$width * $aspect}]
   set rows [expr {int($height / $row_height)}]
   set taps [expr {$rows * (2 + int($width / 25.0))}]
   set tap_area [expr {$taps * [master_area $tap $dbu]}]
-  set core_area [expr {($cell_area + $scan_growth + $tap_area) / $utilization}]
+  set core_area [expr {($layout_area + $tap_area) / $utilization}]
 }
 
 # Snap the core to whole pairs of rows and to eight sites, so that mirrored copies stay on the grid
@@ -43,10 +47,10 @@ set margin $::env(CORE_MARGIN)
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
-puts [format "Outline: cells %.1f um2, scan growth %.1f um2, taps %.1f um2" $cell_area $scan_growth $tap_area]
+puts [format "Outline: cells %.1f um2, scan growth %.1f um2, layout growth %.1f um2, taps %.1f um2" \
+  $cell_area $scan_growth [expr {$layout_area - $cell_area - $scan_growth}] $tap_area]
 puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
-  $width $height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $scan_growth + $tap_area) / ($width * $height)}]]
+  $width $height $die_width $die_height [expr {100.0 * ($layout_area + $tap_area) / ($width * $height)}]]
 
 # Hand the outline to the floorplan step in place of the utilization
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

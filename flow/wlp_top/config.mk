@@ -15,10 +15,6 @@ export SDC_FILE = $(LEVEL_DIR)/func.sdc
 export SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 940
 
-# NODE_CONTEXTS = 16 brings the top nearest its planned cell count (24,297 cells against 27,709 at 24).
-# Remove the override once the RTL default is 16.
-export VERILOG_TOP_PARAMS ?= NODE_CONTEXTS 16
-
 # Macros: the launch-buffer SRAM has a typical view only, the partition has its placed views
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -51,8 +47,24 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.3
 export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
 export M6_STRAP_OFFSET = 1.0
 export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/launch_region.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
+export SCAN_CHAIN_FIRST = 32
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk cfg_clk
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+
+
+# Reports
+export SKIP_REPORT_METRICS = 1

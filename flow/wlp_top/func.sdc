@@ -32,6 +32,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Select the functional clocks and the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
+# Hold scan_clk low, as in functional operation. Each partition takes it on a pin of its own that
+# only its shift mode uses, and an idle clock pin there would count as an unclocked register.
+set_case_analysis 0 [get_ports scan_clk]
+
 # The flow leaves scan_en free, so that the shift paths get hold repair
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   # Hold scan_en low for sign-off, as in functional operation
@@ -79,16 +83,18 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max $axi_delay $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
-# Scan ports: each chain bit in the domain of its chain, with half the period outside.
-# Bits 4i and 4i+1 are the se chains of port i, 4i+2 and 4i+3 its core chains, 32 to 35 the
-# top's core chains and 36 its cfg chain.
+# Scan ports: each chain bit in the domain of its chain. Bits 4i and 4i+1 are the se chains of
+# port i, 4i+2 and 4i+3 its core chains, 32 to 35 the top's core chains and 36 its cfg chain. The
+# chains carry nothing in this mode and are timed for shifting in shift.sdc, so their ports get a
+# nominal 10% of the period outside, only to leave no endpoint unconstrained.
+set scan_share 0.10
 for {set port 0} {$port < 8} {incr port} {
   set se_outside [at_mean_arrival se_clk$port]
   set se_bits [list "scan_in\[[expr {4 * $port}]\]" "scan_in\[[expr {4 * $port + 1}]\]"]
   set se_outs [list "scan_out\[[expr {4 * $port}]\]" "scan_out\[[expr {4 * $port + 1}]\]"]
-  set_input_delay {*}$se_outside -max [expr {0.5 * $se_period}] [get_ports $se_bits]
+  set_input_delay {*}$se_outside -max [expr {$scan_share * $se_period}] [get_ports $se_bits]
   set_input_delay {*}$se_outside -min 0 [get_ports $se_bits]
-  set_output_delay {*}$se_outside -max [expr {0.5 * $se_period}] [get_ports $se_outs]
+  set_output_delay {*}$se_outside -max [expr {$scan_share * $se_period}] [get_ports $se_outs]
   set_output_delay {*}$se_outside -min 0 [get_ports $se_outs]
 }
 set core_bits {}
@@ -99,24 +105,24 @@ for {set bit 0} {$bit < 36} {incr bit} {
     lappend core_outs "scan_out\[$bit\]"
   }
 }
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports $core_bits]
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports $core_bits]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_bits]
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports $core_outs]
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports $core_outs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_outs]
-set_input_delay {*}$cfg_outside -max [expr {0.5 * $cfg_period}] [get_ports {scan_in[36]}]
+set_input_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_in[36]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$cfg_outside -max [expr {0.5 * $cfg_period}] [get_ports {scan_out[36]}]
+set_output_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_out[36]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[36]}]
 
-# A free scan_en reaches the scan flops and clock gates of every domain
+# A free scan_en reaches the scan flops and clock gates of every domain, with the same share
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$cfg_outside -max [expr {0.5 * $cfg_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] -add_delay [get_ports scan_en]
   set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
   for {set port 0} {$port < 8} {incr port} {
     set se_outside [at_mean_arrival se_clk$port]
-    set_input_delay {*}$se_outside -max [expr {0.5 * $se_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$se_outside -max [expr {$scan_share * $se_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$se_outside -min 0 -add_delay [get_ports scan_en]
   }
 }

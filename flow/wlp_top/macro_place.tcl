@@ -2,9 +2,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_width [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Find the partitions and the SRAMs by query, and index the SRAMs by bank
 set ports {}
@@ -29,18 +30,18 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # Place ports 0 to 3 along the north strip and ports 4 to 7 mirrored along the south strip, so
 # that every copy has its batch pins toward its own die edge
-set pitch [expr {($die_width - $port_width) / 3.0}]
+set pitch [expr {($core_width - $port_width) / 3.0}]
 set strip [expr {$::env(PORT_STRIP_ROWS) * 0.27}]
 for {set port 0} {$port < 8} {incr port} {
   set x [expr {($port % 4) * $pitch}]
   if {$port < 4} {
-    place_macro -macro_name u_port$port -location [list $x [expr {$die_height - $strip - $port_height}]] -orientation R0
+    place_macro -macro_name u_port$port -location [list $x [expr {$core_top - $strip - $port_height}]] -orientation R0
   } else {
-    place_macro -macro_name u_port$port -location [list $x $strip] -orientation MX
+    place_macro -macro_name u_port$port -location [list $x [expr {$core_bottom + $strip}]] -orientation MX
   }
 }
-set band_bottom [expr {$strip + $port_height}]
-set band_top [expr {$die_height - $strip - $port_height}]
+set band_bottom [expr {$core_bottom + $strip + $port_height}]
+set band_top [expr {$core_top - $strip - $port_height}]
 
 # Stand the eight banks in four facing pairs, bank 0 at the west end. The left bank of a pair is
 # MY with its pins east and the right one R0 with its pins west, around a shared pin channel for
@@ -53,7 +54,7 @@ set launch_end 40.0
 set pair_width [expr {2 * $sram_width + $channel}]
 set block_width [expr {4 * $pair_width + 3 * $back_gap}]
 set site 0.054
-set block_left [expr {round(($die_width - $launch_end - $block_width) / $site) * $site}]
+set block_left [expr {round(($core_width - $launch_end - $block_width) / $site) * $site}]
 set sram_y [expr {$band_bottom + ($band_top - $band_bottom - $sram_height) / 2.0}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {$block_left + $pair * round(($pair_width + $back_gap) / $site) * $site}]

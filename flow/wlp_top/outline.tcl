@@ -77,7 +77,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set band_rows [expr {max(round($band / $row_height), int(ceil($band_min / $row_height - 1e-6)))}]
 set band [expr {$band_rows * $row_height}]
-set die_height [expr {2 * $port_height + 2 * $strip + $band}]
+set core_height [expr {2 * $port_height + 2 * $strip + $band}]
+
+# Keep the outer rails one row in from the north and south die edges, so that their vias stay
+# inside the die
+set edge $row_height
+set die_height [expr {$core_height + 2 * $edge}]
 set top_area [expr {$die_width * $die_height - 8 * $port_width * $port_height}]
 
 puts [format "Outline: cells %.1f um2, scan growth %.1f um2, taps %.1f um2, SRAMs %.1f um2" \
@@ -87,8 +92,8 @@ puts [format "Outline: partition %.3f x %.3f um, gap %.3f um, strips %.3f um, ba
 puts [format "Outline: die %.3f x %.3f um (%.3f:1), top area %.0f um2, planned utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $top_area [expr {100.0 * $placed / $top_area}]]
 
-# Hand the outline to the floorplan step in place of the utilization. The rows reach the die
-# edge, since the strips lie between the partitions and the die edge.
+# Hand the outline to the floorplan step in place of the utilization. The rows reach the east and
+# west die edges, and the strips lie between the partitions and the north and south edges.
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list 0 $edge $die_width [expr {$edge + $core_height}]]
 unset ::env(CORE_UTILIZATION)
