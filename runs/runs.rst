@@ -30,7 +30,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - :doc:`port_place_1`
    * - port-signoff-1
      - wlp_port
-     - this record's commit
+     - d4f7d1b
      - GDS, whole sign-off run
      - +41.6
      - 0
@@ -41,7 +41,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - :doc:`port_signoff_1`
    * - top-place-1
      - wlp_top
-     - this record's commit
+     - d4f7d1b
      - detailed placement, ideal clocks
      - -23.2
      - -66.9
