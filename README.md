@@ -38,7 +38,6 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | `make views-port-final` | the partition's LEF and Liberty, one corner per session |
 | `make place-top` | the top through placement |
 | `make checks-port`, `make checks-top`, `make checks-cases` | the project's own target checks, and their runs on bad inputs |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's checks |
 
 The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder.
 
