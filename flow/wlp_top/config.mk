@@ -47,6 +47,9 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Supply straps, which the pin placement keeps clear of
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
 export M5_STRAP_PITCH = 5.4
@@ -55,7 +58,6 @@ export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
 export M6_STRAP_OFFSET = 1.0
-export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/launch_region.tcl
@@ -64,7 +66,6 @@ export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export SCAN_CHAIN_FIRST = 32
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk cfg_clk
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
-
 
 # Reports
 export SKIP_REPORT_METRICS = 1
