@@ -10,20 +10,31 @@ Partition to GDS and its first whole sign-off run
     drop/VDD        0.32 % (at most 1)
     record          runs/signoff.csv has no row for wlp_port: run once with --record, and commit it
 
-========================================== ================================
-Figure                                     Value
-========================================== ================================
-Setup slack, worst of both modes and corners +41.6 ps (func, SS)
-Hold slack, worst                          +5.9 ps (shift, FF)
-core_clk insertion at SS                   144 ps
-se_clk insertion at SS                     236 ps
-Clock skew                                 22.4 ps
-Placed cells, cell area                    21,581, 3,687.6 um2
-Utilization (signoff's figure)             55.6%
-Router and DRC violations                  0 and 0
-Power on the workload, TT                  9.23 mW (clock 4.21 mW)
-Static IR drop                             0.32% of the supply
-========================================== ================================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes and corners
+     - +41.6 ps (func, SS)
+   * - Hold slack, worst
+     - +5.9 ps (shift, FF)
+   * - core_clk insertion at SS
+     - 144 ps
+   * - se_clk insertion at SS
+     - 236 ps
+   * - Clock skew
+     - 22.4 ps
+   * - Placed cells, cell area
+     - 21,581, 3,687.6 um2
+   * - Utilization (signoff's figure)
+     - 55.6%
+   * - Router and DRC violations
+     - 0 and 0
+   * - Power on the workload, TT
+     - 9.23 mW (clock 4.21 mW)
+   * - Static IR drop
+     - 0.32% of the supply
 
 The earlier partial run of the same configuration at 01:47 had failed ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on the core reset entry edge (the specification said 22 cycles where the RTL takes 24), ``crossings`` on 2,283 unlisted crossings, shift-mode hold on the raw reset and on the core running state into their synchronizers, and ``electrical`` on unbuffered ``scan_out`` ports. The specification was brought to the RTL's 24 edges, the crossings were listed (two synchronizer schemes and the FIFO words as qualified data), the shift-mode constraints drop hold between the domains and on the raw resets with their reasons, and the scan outputs got port buffers. The run above shows all of them closed.
 

@@ -27,7 +27,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - 3400.5
-     - :doc:`port_place_1`
+     - ``port_place_1.rst``
    * - port-signoff-1
      - wlp_port
      - d4f7d1b
@@ -38,7 +38,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 0
      - 3687.6
-     - :doc:`port_signoff_1`
+     - ``port_signoff_1.rst``
    * - top-place-1
      - wlp_top
      - d4f7d1b
@@ -49,4 +49,26 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - 4607
-     - :doc:`top_place_1`
+     - ``top_place_1.rst``
+   * - port-signoff-2
+     - wlp_port
+     - 12e7e42
+     - GDS, whole sign-off run, OPEN on record only
+     - +38.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3645.3
+     - ``port_signoff_2.rst``
+   * - top-place-2
+     - wlp_top
+     - 12e7e42
+     - detailed placement, ideal clocks
+     - -23.5
+     - -361.2
+     - -
+     - -
+     - -
+     - 4617
+     - ``top_place_2.rst``
