@@ -38,7 +38,42 @@
       "target_ns": 1.88
     },
     {
-      "port": "se_clk",
+      "port": "se_clk[0]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[1]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[2]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[3]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[4]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[5]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[6]",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "se_clk[7]",
       "period_ns": 0.8,
       "target_ns": 0.8
     },

@@ -58,6 +58,5 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 - The top misses setup at placement by 23.5 ps on the write masks of the two banks farthest from the crossbar (within the placement allowance), and its views of the partition come from the placed partition without its clock tree.
 - The partition's first `record` row (`runs/signoff.csv`) is not written yet.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
-- `signoff` matches no clock to the design's clock entry `se_clk`, because the eight shader-engine clocks are created on the bits of `se_clk[7:0]`. This is a fault of the command, listed with a `tool:` reason in `signoff/pending`; the period of each bit is held by the `sdc` check's period items.
 - Mutants that survive the bench: at the top, `~test_mode` stuck at 1 in the SRAM write enable of `wlp_bank_ram` (the bench runs in functional mode only, and the shift-mode hold of the SRAM enables is not yet covered by the scan simulation); at the partition, the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`.
 - Not yet run on final layouts: scan shift simulation of the top, flat timing across the hierarchy, and the clock, hold-buffer and IR checks of the top.
