@@ -93,9 +93,9 @@ Floorplan
 
 The die is a rectangle near 1.6:1. Ports 0 to 3 sit on the north edge and ports 4 to 7 on the south edge, each facing its shader engine, with the south copies mirrored. Each partition has its batch pins on its outer edge and its beat and control pins on its inner edge, with the se domain on the outer side. The top's logic and the SRAMs sit in the central band between the two rows of partitions.
 
-The SRAMs keep the orientation of the standard-cell rows (R0, R180, MX or MY only). A macro turned by 90 degrees would have its transistor gates at right angles to every other cell's, which a FinFET process cannot build, and an abstract view would hide that from DRC. Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall with its pins on its west edge, so the band is at least 33.6 um tall plus the rows above and below the macros. The eight macros stand side by side in the band (about 67 um of width with their pin channels), ending about 40 um from the east edge, where the launch and skid registers sit. The contexts and crossbar lie west of the SRAMs and the AXI registers and timeout unit at the west end.
+The SRAMs keep the orientation of the standard-cell rows (R0, R180, MX or MY only). A macro turned by 90 degrees would have its transistor gates at right angles to every other cell's, which a FinFET process cannot build, and an abstract view would hide that from DRC. Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall with its pins on its west edge, so the band is at least 33.6 um tall plus the rows above and below the macros. The eight macros stand in the band as four facing pairs, the left one of each pair mirrored (MY) so that both face a shared pin channel of 8.64 um that holds the bank stages and hold buffers. The block is about 108 um wide and ends about 40 um from the east edge, where the launch and skid registers sit. The contexts and crossbar lie west of the SRAMs and the AXI registers and timeout unit at the west end.
 
-Utilization is 52% at both levels. The partition's outline is set from its synthesized cell area with scan. The top's area is the die less the partition outlines: the band and the channels between partitions (at most 12 um wide), which also carry the top's buffers near each partition's inner edge. The band height and channel width are chosen so that the top's cells and SRAMs fill 52% of that area. The measured outlines are in the run records.
+Utilization is 52% at both levels. The partition's outline is set from its synthesized cell area with scan. The top's area is the die less the partition outlines: the band and the channels between partitions (at most 12 um wide), which also carry the top's buffers near each partition's inner edge. The band height and channel width are chosen so that the top's cells and SRAMs fill 52% of that area. With the partition at 82.944 x 86.94 um, the die is 333.1 x 212.5 um (1.57:1) with a 35.9 um band. The band height is set by the SRAMs, not by the area target, and the top comes to 52.9% at placement.
 
 Timing budgets
 --------------
