@@ -44,4 +44,10 @@ Three changes reduced the cells that layout adds. The tree uses BUFx6f, BUFx8 an
 
 Global routing had no overflow and used 25% of the routing resource. The detailed router's violations fell 7,846, 745, 393, 20, 2, 2, 0 over its passes. The DRC deck found no marker beyond the stock rules (12,744 stock markers, counted and not judged), and LVS passed.
 
-The fast-corner hold margin of +7.6 ps is thin, and flat timing at the top may read 4 to 6 ps worse. The scan shift simulation was not run again after the re-stitch. A ``--record`` run for ``runs/signoff.csv`` was started on this database.
+The fast-corner hold margin of +7.6 ps is thin, and flat timing at the top may read 4 to 6 ps worse. The scan shift simulation was not run again after the re-stitch. A second whole run on this database with ``--record`` (port-record, ``build/signoff/port_record``) wrote 14 figures to ``runs/signoff.csv`` and passed 26 checks. Its only failure was the pending row for ``record``, under which nothing failed any more::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row wlp_port:record: remove the row
+            note: 14 figures were written to runs/signoff.csv, not compared
+
+The row was removed. No whole run has been made since, so the partition's SIGNOFF PASS is expected but not yet seen.

@@ -72,3 +72,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - 4617
      - ``top_place_2.rst``
+   * - port-record
+     - wlp_port
+     - 12e7e42
+     - whole sign-off run with --record on the port-signoff-2 database
+     - +38.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3645.3
+     - ``port_signoff_2.rst``
