@@ -115,4 +115,5 @@ clean-port:
 # Top level, own checks and continuous integration
 include flow/wlp_top/top.mk
 include checks/checks.mk
+include signoff.mk
 include ci.mk

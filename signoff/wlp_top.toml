@@ -3,6 +3,11 @@ include = "signoff/wlp_top.limits.toml"
 design = "designs/wlp_top.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The partition's views: those of the routed partition, or for the early checks those of the
+# placed one (-D port_views=build/flow/wlp_port_views)
+[vars]
+port_views = "build/flow/wlp_port/views"
+
 [files]
 synth = "build/flow/wlp_top/results/asap7/wlp_top/base/1_synth.v"
 odb = "build/flow/wlp_top/results/asap7/wlp_top/base/6_final.odb"
@@ -16,9 +21,13 @@ sdc = ["flow/wlp_top/func.sdc"]
 name = "shift"
 sdc = ["flow/wlp_top/shift.sdc"]
 
-# The partition, hardened once and placed eight times. Its views come from its own flow.
+# The partition, hardened once and placed eight times. Its views come from its routed layout,
+# one corner a session.
 [[macro]]
 name = "wlp_port"
+lef = "$port_views/wlp_port.lef"
+gds = "build/flow/wlp_port/results/asap7/wlp_port/base/6_final.gds"
+lib = { slow = "$port_views/wlp_port_slow.lib", typical = "$port_views/wlp_port_typical.lib", fast = "$port_views/wlp_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

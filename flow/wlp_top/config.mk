@@ -15,10 +15,11 @@ export SDC_FILE = $(LEVEL_DIR)/func.sdc
 export SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 940
 
-# Macros: the launch-buffer SRAM has a typical view only, the partition has its placed views
+# Macros: the launch-buffer SRAM has a typical view only. The partition's views come from its routed
+# layout; the early checks name the views of the placed partition instead.
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-PORT_VIEWS := $(PROJECT_DIR)/build/flow/wlp_port_views
+PORT_VIEWS ?= $(PROJECT_DIR)/build/flow/wlp_port/views
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/wlp_port.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SYNTH_BLACKBOXES = wlp_port
@@ -66,6 +67,20 @@ export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export SCAN_CHAIN_FIRST = 32
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk cfg_clk
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+
+# Clock tree. The partitions' core_clk pins are sinks whose views carry the partition's own
+# insertion, which the tree builder takes off their arrival. Each SRAM clock pin hangs on a clock
+# gate whose input is a leaf of the register tree.
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_wire.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
+
+# Timing repair, after the tree and at global route
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,49 +1,83 @@
 # wlp_top build
 
 TOP_RESULTS := $(BUILD_DIR)/wlp_top/results/asap7/wlp_top/base
-PORT_VIEWS := $(BUILD_DIR)/wlp_port_views
 
-# Write the partition's views in the partition's flow settings, with their own work folder
+# Two sets of partition views. The early views come from the placed partition and let the top's
+# synthesis and early checks start before the partition is routed; the final views come from the
+# routed partition and are the ones that the top is laid out and signed off with.
+PORT_EARLY_VIEWS := $(BUILD_DIR)/wlp_port_views
+PORT_FINAL_VIEWS := $(BUILD_DIR)/wlp_port/views
+
+# Write the placed partition's views in the partition's flow settings, with their own work folder
 views = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/wlp_port/config.mk \
-	WORK_HOME=$(PORT_VIEWS)/work \
+	WORK_HOME=$(PORT_EARLY_VIEWS)/work \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	run RUN_SCRIPT=$(CURDIR)/flow/views/write_views.tcl \
-	VIEW_SOURCE=$(PORT_RESULTS)/$(1) VIEW_DIR=$(PORT_VIEWS) VIEW_CORNER=$(2) RUN_LOG_NAME_STEM=views_$(2)
+	VIEW_SOURCE=$(PORT_RESULTS)/$(1) VIEW_DIR=$(PORT_EARLY_VIEWS) VIEW_CORNER=$(2) RUN_LOG_NAME_STEM=views_$(2)
 
-.PHONY: views-port netlist-top synth-top floorplan-top place-top timing-top early-top clean-top
+# The top's flow, with the views of the routed partition
+top_flow = $(call flow,wlp_top) PORT_VIEWS=$(PORT_FINAL_VIEWS)
+
+.PHONY: views-port netlist-top synth-top place-top-final cts-top grt-top route-top final-top
+.PHONY: timing-top early-top clean-top
 
 # Partition views of the placed partition, one session a corner
-PORT_VIEW_FILES := $(PORT_VIEWS)/wlp_port.lef $(addprefix $(PORT_VIEWS)/wlp_port_,slow.lib fast.lib typical.lib)
+PORT_VIEW_FILES := $(PORT_EARLY_VIEWS)/wlp_port.lef $(addprefix $(PORT_EARLY_VIEWS)/wlp_port_,slow.lib fast.lib typical.lib)
 
 views-port: $(PORT_VIEW_FILES)
 
 $(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb flow/views/write_views.tcl flow/views/wlp_port.sdc
-	mkdir -p $(PORT_VIEWS)
+	mkdir -p $(PORT_EARLY_VIEWS)
 	$(call views,3_place.odb,slow)
 	$(call views,3_place.odb,fast)
 	$(call views,3_place.odb,typical)
+
+# Partition views of the routed partition, one session a corner
+PORT_FINAL_VIEW_FILES := $(PORT_FINAL_VIEWS)/wlp_port.lef $(addprefix $(PORT_FINAL_VIEWS)/wlp_port_,slow.lib fast.lib typical.lib)
+
+$(PORT_FINAL_VIEW_FILES) &: | $(PORT_RESULTS)/6_final.odb
+	$(call port_view,slow)
+	$(call port_view,fast)
+	$(call port_view,typical)
 
 # Top netlist alone, which needs no partition views
 netlist-top:
 	$(call flow,wlp_top) $(TOP_RESULTS)/1_2_yosys.v
 
-# Top stages
+# Top synthesis on the early views, for the early checks
 synth-top: $(PORT_VIEW_FILES)
-	$(call flow,wlp_top) synth
+	$(call flow,wlp_top) PORT_VIEWS=$(PORT_EARLY_VIEWS) synth
 
-floorplan-top: synth-top
-	$(call flow,wlp_top) floorplan
+# Top stages on the final views. Each stage starts from the saved database of the stage before.
+$(TOP_RESULTS)/3_place.odb: | $(PORT_FINAL_VIEW_FILES)
+	$(top_flow) place
 
-place-top: floorplan-top
-	$(call flow,wlp_top) place
+$(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
+	$(top_flow) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
+	$(top_flow) do-grt
+
+$(TOP_RESULTS)/5_route.odb: | $(TOP_RESULTS)/5_1_grt.odb
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: | $(TOP_RESULTS)/5_route.odb
+	$(top_flow) do-finish
+	$(top_flow) do-gds
+
+place-top-final: | $(TOP_RESULTS)/3_place.odb
+cts-top: | $(TOP_RESULTS)/4_cts.odb
+grt-top: | $(TOP_RESULTS)/5_1_grt.odb
+route-top: | $(TOP_RESULTS)/5_route.odb
+final-top: | $(TOP_RESULTS)/6_final.odb
 
 # Placed timing at the slow corner, SRAM pin access and macro supply pins
-timing-top: place-top
-	$(call step,wlp_top,wlp_top/check_place.tcl,check_place) CHECK_ODB=3_place.odb
+timing-top: place-top-final
+	$(call step,wlp_top,wlp_top/check_place.tcl,check_place) CHECK_ODB=3_place.odb PORT_VIEWS=$(PORT_FINAL_VIEWS)
 
-early-top: place-top
+early-top: place-top-final
 	signoff run signoff/wlp_top.toml --early $(TOP_RESULTS)/3_place.odb
 
 clean-top:

@@ -1,0 +1,37 @@
+# Repair after the top's clock tree
+
+# Read the constraints again with the tree in place, so that the port delays count from the mean
+# clock arrival of this layout and not from the ideal edge
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+estimate_parasitics -placement
+
+# Bring the cfg_clk tree to the mean arrival of the core_clk tree, then read the constraints again,
+# since the cfg port delays count from the new mean
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(TIMING_SDC_FILE)
+
+# Stitch the chains again, leaf by leaf, so that few shift paths carry the skew between two leaves
+# into their hold check
+set ::scan_group_by_leaf 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Report where the partitions and SRAMs are clocked against the top's registers
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+
+# Report the tree and the slack after repair
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_report.tcl]
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -min
