@@ -157,6 +157,8 @@ ir-drop-case:
 	$(call expect_failure,ir_drop_sum,python3 checks/ir_drop.py --limit $(IR_LIMIT) \
 	  --report $(CHECK_CASES)/ir_drop/wlp_port/report.json --report $(CHECK_CASES)/ir_drop/wlp_top/report.json,3.050% on VDD)
 
+include checks/flat_timing.mk
+
 # Groups
 checks-port: scan-sim-port utilization-port slvt-port hold-buffers-port clock-slew-port clock-tree-port
 
