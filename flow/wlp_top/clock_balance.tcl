@@ -3,12 +3,12 @@
 # cfg_clk comes from the source of core_clk and its registers exchange data with core_clk registers
 # with no exception, so both trees should reach their registers at one mean arrival. The cfg tree
 # has a few hundred sinks and comes out shorter than the core tree, so delay its root by buffers
-# until the two means meet at the slow corner. The means leave out the partitions and the SRAMs,
+# until the two means meet at the slow corner. Each buffer adds about 15 ps there. The means leave out the partitions and the SRAMs,
 # as the port budgets do.
 set balance_corner slow
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_tolerance 8
-set balance_limit 24
+set balance_limit 40
 
 proc root_clock_net {mux} {
   set block [ord::get_db_block]

@@ -13,6 +13,7 @@ DESIGN_JSON := $(PROJECT_DIR)/designs/wlp_top.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE = $(LEVEL_DIR)/func.sdc
 export SCAN_EN_FREE = 1
+export DEFER_BATCH_HOLD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 940
 
 # Macros: the launch-buffer SRAM has a typical view only. The partition's views come from its routed
@@ -61,7 +62,7 @@ export M6_STRAP_PITCH = 5.4
 export M6_STRAP_OFFSET = 1.0
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/launch_region.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export SCAN_CHAIN_FIRST = 32
@@ -71,7 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 # Clock tree. The partitions' core_clk pins are sinks whose views carry the partition's own
 # insertion, which the tree builder takes off their arrival. Each SRAM clock pin hangs on a clock
 # gate whose input is a leaf of the register tree.
-export PRE_CTS_TCL = $(COMMON_DIR)/clock_wire.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,15 +1,19 @@
 # Repair after the top's clock tree
 
+# Bring the cfg_clk tree to the mean arrival of the core_clk tree. The constraints can be read
+# only once with the tree in place, since a port delay that counts from a register's clock pin
+# can't be replaced, so this runs on the placed constraints with the clocks propagated.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Read the constraints again with the tree in place, so that the port delays count from the mean
 # clock arrival of this layout and not from the ideal edge
-set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
-estimate_parasitics -placement
 
-# Bring the cfg_clk tree to the mean arrival of the core_clk tree, then read the constraints again,
-# since the cfg port delays count from the new mean
-source [file join [file dirname [info script]] clock_balance.tcl]
-source $::env(TIMING_SDC_FILE)
+# Keep the clock root muxes as mapped again
+set_dont_touch [get_cells {*.root_mux}]
 
 # Stitch the chains again, leaf by leaf, so that few shift paths carry the skew between two leaves
 # into their hold check

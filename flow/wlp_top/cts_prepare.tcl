@@ -1,0 +1,40 @@
+# Clock tree preparation
+
+source [file join [file dirname [info script]] .. common clock_wire.tcl]
+
+# Free the clock root muxes for the tree builder. Their inputs lie on long wires from the clock
+# pins at the top, and the builder buffers those wires in front of the mux, which it refuses to do
+# while the mux is dont_touch (RSZ-3006). The repair after the tree keeps them again.
+unset_dont_touch [get_cells {*.root_mux}]
+
+# Move each SRAM clock gate beside the clock pin that it drives. Placement puts a gate near the
+# logic of its enable, up to 100 um from its SRAM, and its weak output then reached the SRAM
+# 270 ps after the registers. The enable has most of a cycle, so the longer enable wire costs little.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_launch_buffer\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_(write|read)_gate\.icg$} [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set ram [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {round(1.5 * $dbu)}]
+    if {$pin_x - [$ram xMin] < [$ram xMax] - $pin_x} {
+      set x [expr {[$ram xMin] - $gap - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$ram xMax] + $gap}]
+    }
+    $inst setLocation $x $pin_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Clock gates: $moved SRAM clock gates moved beside their SRAM clock pins"
