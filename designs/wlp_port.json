@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -82,7 +82,8 @@
       "+test=se_reset",
       "+test=cfg_reset",
       "+test=reset_all",
-      "+test=random"
+      "+test=random",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -121,7 +121,8 @@
       "+test=se_reset",
       "+test=cfg_reset",
       "+test=reset_all",
-      "+test=random"
+      "+test=random",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

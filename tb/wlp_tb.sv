@@ -4,6 +4,8 @@ module wlp_tb;
 
   localparam int SCAN_CHAINS = 37;
   localparam realtime WATCHDOG_NS = 60000.0;
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+  localparam int SCAN_CYCLES = 200;
 
   // An idle AXI slave may take an offer on the first or the second edge
   localparam int ACCEPT_EDGES = 2;
@@ -55,7 +57,7 @@ module wlp_tb;
   wire [31:0] axi_rdata;
   wire [1:0] axi_rresp;
 
-  // scan, held off
+  // scan
   logic test_mode;
   logic scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
@@ -204,6 +206,15 @@ module wlp_tb;
   bit random_ready;
   int ready_percent;
 
+  // waves taken aside from the scoreboard
+  typedef struct {
+    logic [11:0] node;
+    int count;
+    logic [511:0] index;
+  } captured_t;
+  bit capture_waves;
+  captured_t captured [$];
+
   // AXI monitor state
   bit write_open;
   bit read_open;
@@ -217,6 +228,11 @@ module wlp_tb;
   realtime last_setting_time;
   realtime response_time;
 
+  // Park every functional clock low, so that test_mode switches the clock roots without an edge
+  bit clocks_parked = 1'b0;
+  bit core_parked = 1'b0;
+  bit se_parked [PORTS];
+
   // core and configuration clocks, edge-aligned 2:1
   initial begin
     core_period = 0.94;
@@ -225,9 +241,19 @@ module wlp_tb;
     core_clk = 1'b0;
     cfg_clk = 1'b0;
     forever begin
+      if (clocks_parked) begin
+        core_parked = 1'b1;
+        wait (!clocks_parked);
+        core_parked = 1'b0;
+      end
       #(core_period / 2.0);
       core_clk = 1'b1;
-      cfg_clk = ~cfg_clk;
+      cfg_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = 1'b0;
       #(core_period / 2.0);
       core_clk = 1'b0;
     end
@@ -239,9 +265,15 @@ module wlp_tb;
 
     initial begin
       se_clock[p] = 1'b0;
+      se_parked[p] = 1'b0;
       #(0.05 + 0.173 * p);
       forever begin
         #(se_period[p] / 2.0);
+        if (!se_clock[p] && clocks_parked) begin
+          se_parked[p] = 1'b1;
+          wait (!clocks_parked);
+          se_parked[p] = 1'b0;
+        end
         se_clock[p] = ~se_clock[p];
       end
     end
@@ -389,7 +421,10 @@ module wlp_tb;
           fail("launch outputs changed while launch_valid was high and launch_ready low");
       end
       if (launch_valid && launch_ready) begin
-        scoreboard.launch(launch_node_id, int'(launch_count), launch_index);
+        if (capture_waves)
+          captured.push_back('{launch_node_id, int'(launch_count), launch_index});
+        else
+          scoreboard.launch(launch_node_id, int'(launch_count), launch_index);
         launched_records += longint'(launch_count);
         launched_waves++;
         last_launch_time = $realtime;
@@ -1559,6 +1594,138 @@ module wlp_tb;
     drain("random", 1);
   endtask
 
+  // Park the functional clocks and clock every domain from scan_clk for a number of cycles
+  task automatic scan_clocking(input int cycles);
+    clocks_parked = 1'b1;
+    wait (core_parked);
+    for (int p = 0; p < PORTS; p++)
+      wait (se_parked[p]);
+    test_mode = 1'b1;
+    repeat (cycles) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    #(SCAN_PERIOD_NS / 2.0);
+    test_mode = 1'b0;
+    clocks_parked = 1'b0;
+  endtask
+
+  // Tell whether an index is a record that was launched earlier in the run
+  function automatic bit launched_before(logic [15:0] index);
+    return scoreboard.history_launches[record_port(index)][int'(index[12:0])] > 0;
+  endfunction
+
+  // Check a wave whose last seven records reached the launch buffer in test mode
+  task automatic check_test_mode_wave(input int p, input logic [11:0] node, input int filled, input int first);
+    captured_t wave;
+    int found;
+    found = -1;
+    foreach (captured[w])
+      if (captured[w].node == node)
+        found = w;
+    if (found < 0) begin
+      fail($sformatf("no wave of node %h launched after test mode", node));
+      return;
+    end
+    wave = captured[found];
+    if (wave.count != filled + 7)
+      fail($sformatf("wave of node %h after test mode has count %0d, expected %0d", node, wave.count, filled + 7));
+    for (int lane = 0; lane < filled + 7; lane++) begin
+      logic [15:0] index;
+      logic [15:0] record;
+      index = wave.index[16*lane +: 16];
+      record = record_index(p, first + lane);
+      if (lane < filled && index != record)
+        fail($sformatf("node %h lane %0d, written before test mode, reads %h after it, expected %h", node, lane, index, record));
+      else if (lane >= filled && index == record)
+        fail($sformatf("node %h lane %0d holds record %h, which reached the launch buffer while test_mode was high",
+                       node, lane, index));
+      else if (lane >= filled && !launched_before(index))
+        fail($sformatf("node %h lane %0d holds %h, which is not a record launched earlier from a wave slot", node, lane, index));
+    end
+    if (wave.index >> (16 * (filled + 7)) != '0)
+      fail($sformatf("wave of node %h after test mode has records above its count", node));
+    $display("test_mode: node %h, count %0d, lanes %0d to %0d checked against the slot's old records", node, wave.count,
+             filled, filled + 6);
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] status;
+    int polls;
+    int filled [4] = '{0, 8, 16, 24};
+    int first [4];
+    longint waves;
+    mixed_periods();
+    set_timers(16, 64);
+    reg_write(ADDR_CONTROL, 32'h0);
+
+    // Fill every slot with a full wave once, so that a stale lane holds an old record and never a new one
+    $display("test_mode: launch_ready low until the slot pool is empty, timeouts off");
+    for (int p = 0; p < PORTS; p++)
+      set_traffic(p, 1'b1, 16, 16, 1'b0, 0, 2 * p, 2);
+    hold_ready(1'b0);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[7:0] != 0 && polls < 300);
+    if (status[7:0] != 0)
+      fail($sformatf("slot pool not empty after %0d polls, STATUS %h", polls, status));
+    hold_ready(1'b1);
+    run_cycles(200);
+    drain("test_mode fill", 8);
+
+    $display("test_mode: waves of four nodes filled to 0, 8, 16 and 24 records, timeouts off");
+    reg_write(ADDR_CONTROL, 32'h0);
+    set_timers(1, 8);
+    for (int p = 0; p < 4; p++) begin
+      first[p] = scoreboard.next_serial[p];
+      for (int sent = 0; sent < filled[p]; sent += 8)
+        send(p, node_pool[60 + p], 16'h00FF);
+    end
+    for (int p = 0; p < 4; p++)
+      wait_sent(p);
+    run_cycles(40);
+
+    $display("test_mode: seven more records of each node held in partitions 0 to 3 by BATCH_AGE");
+    reg_write(ADDR_BATCH_AGE, 100);
+    for (int p = 0; p < 4; p++)
+      send(p, node_pool[60 + p], 16'h007F);
+    for (int p = 0; p < 4; p++)
+      wait_sent(p);
+    run_cycles(20);
+
+    // The held beats age out and reach the launch buffer while scan_clk runs
+    $display("test_mode: functional clocks parked, scan_clk running every domain for %0d cycles", SCAN_CYCLES);
+    scan_clocking(SCAN_CYCLES);
+
+    $display("test_mode: functional mode again, flushing the four waves");
+    captured.delete();
+    capture_waves = 1'b1;
+    waves = launched_waves;
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_waves(waves + 4, 200, "test_mode flush");
+    run_cycles(20);
+    capture_waves = 1'b0;
+    if (captured.size() != 4)
+      fail($sformatf("%0d waves launched after test mode, expected 4", captured.size()));
+
+    // The SRAM enables are held low in test mode, so each count takes in the held records while their
+    // lanes keep the records of the slot's earlier wave.
+    for (int p = 0; p < 4; p++)
+      check_test_mode_wave(p, node_pool[60 + p], filled[p], first[p]);
+
+    $display("test_mode: core reset, then traffic on every port");
+    core_reset(CORE_RESET_MIN);
+    run_cycles(CORE_RESET_DELAY + 8);
+    set_timers(8, 24);
+    random_traffic(16, 1, 16, 20);
+    run_cycles(300);
+    drain("test_mode", 2);
+  endtask
+
   // main
 
   // Stop a run that hangs
@@ -1610,6 +1777,7 @@ module wlp_tb;
     last_setting_time = 0.0;
     response_time = 0.0;
     log_waves = 1'b0;
+    capture_waves = 1'b0;
     write_open = 1'b0;
     read_open = 1'b0;
     write_taken = 1'b0;
@@ -1684,6 +1852,7 @@ module wlp_tb;
       "cfg_reset": test_cfg_reset();
       "reset_all": test_reset_all();
       "random": test_random();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

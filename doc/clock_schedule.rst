@@ -1,0 +1,49 @@
+Donousa-WLP clock schedule
+==========================
+
+Every clock enters at the top and is timed with propagated latencies. This page gives where each tree delivers its edge, the offsets that are scheduled on purpose, and the insertion and skew that the built trees give. Figures are at the slow corner (SS) unless they say otherwise, and name the run that made them. Figures through an SRAM rest on its typical-only view and are estimates.
+
+Trees
+-----
+
+=============== =================================================================================================
+Clock           Tree
+=============== =================================================================================================
+``core_clk``    One tree from the west edge through the root mux ``u_core_clock_mux``. Its sinks are the top's registers, 164 clock gates (16 of them drive the SRAM clock pins) and the eight partitions' ``core_clk`` pins. Inside each partition the partition's own tree continues to its registers.
+``cfg_clk``     One tree through ``u_cfg_clock_mux`` to the 103 AXI register flip-flops, delayed at its root so that its registers meet the mean arrival of ``core_clk``.
+``se_clk[i]``   No tree at the top. Each bit goes straight to partition ``i``, whose own tree drives its se registers.
+``scan_clk``    Shift mode only. The root muxes put it on the trees of ``core_clk`` and ``cfg_clk``, and on each partition's se tree.
+=============== =================================================================================================
+
+The tree builder takes each partition's ``core_clk`` pin as a macro sink and subtracts the partition's own insertion, which the partition's timing view carries (127 to 162 ps at SS from its clock-tree-path arcs), so the trunk reaches each partition pin early by that amount. Clock gates are built first, and their gated trees are balanced into the trunk with the delay of the gate.
+
+Scheduled offsets
+-----------------
+
+Every scheduled offset stays under 120 ps. Registers that are not listed here are scheduled at the mean arrival of their clock.
+
+============================================ ============ ========================================================================================================
+Sinks                                        Offset       Reason
+============================================ ============ ========================================================================================================
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -15 to +7 ps against the registers.
+Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register.
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +17 ps, since each buffer adds about 32 ps.
+============================================ ============ ========================================================================================================
+
+Built trees
+-----------
+
+After the clock tree of the top (stage 4_1_cts, commit 2ec6c4a), before routing:
+
+================================== ================= ================= =====================================================
+Figure                             SS                FF                Note
+================================== ================= ================= =====================================================
+``core_clk`` register mean         486.6 ps          279.5 ps          6,556 top registers
+``cfg_clk`` register mean          503.7 ps          260.7 ps          12 root buffers added
+Partition ``core_clk`` pins        297.3 to 342.1 ps 174.6 to 202.6 ps with the partition's 127 to 162 ps, 424 to 504 ps
+SRAM clock pins                    472.3 to 493.3 ps 238.4 to 272.4 ps estimates
+================================== ================= ================= =====================================================
+
+Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
+
+The insertion limit of 595 ps holds from the ``core_clk`` pin to every sink through the partitions, and skew per domain stays within 100 ps apart from the offsets above. Both are measured on the final layouts by ``make clock-tree-port`` and ``make clock-tree-top``, whose figures are in the run records.
