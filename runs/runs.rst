@@ -83,3 +83,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 3645.3
      - ``port_signoff_2.rst``
+   * - port-signoff-3
+     - wlp_port
+     - b543450
+     - whole sign-off run, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3645.3
+     - ``port_signoff_3.rst``
+   * - top-cts-1
+     - wlp_top
+     - b543450
+     - clock tree and repair; global route did not converge
+     - -66.4
+     - -131.2
+     - +3.7
+     - -
+     - -
+     - -
+     - ``top_cts_1.rst``
