@@ -43,6 +43,7 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
 # Floorplan
 export CORE_UTILIZATION = 52
 export PORT_STRIP_ROWS = 4
+export BAND_ROUTING_ROWS = 30
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

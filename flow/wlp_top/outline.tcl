@@ -63,10 +63,13 @@ set die_width [expr {4 * $port_width + 3 * $gap}]
 set strip [expr {$::env(PORT_STRIP_ROWS) * $row_height}]
 
 # Size the central band for the utilization over the die less the partitions, and no lower than
-# the SRAM height with four clear rows above and below it. Taps come at one per 25 um of row.
+# the SRAM height with clear rows above and below it. Those rows carry the horizontal wiring past
+# the SRAM block, over which only M6 runs horizontally, since the SRAMs block M1 to M4. With four
+# rows each side, global routing overflowed by about 300 tracks beside the block and spilled over
+# the partitions. Taps come at one per 25 um of row.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)] $dbu]
-set band_min [expr {$sram_height + 8 * $row_height}]
+set band_min [expr {$sram_height + 2 * (4 + $::env(BAND_ROUTING_ROWS)) * $row_height}]
 set band $band_min
 for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {round((2 * $strip + $band) / $row_height)}]
