@@ -84,5 +84,10 @@ export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing. The floorplan stores the layer reserve in the database, and the global route
+# step sets it again, so that a database from before a change gets the current reserve.
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
 # Reports
 export SKIP_REPORT_METRICS = 1

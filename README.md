@@ -33,11 +33,12 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants at both levels, the partition through global placement with its constraint and floorplan checks, early sign-off of both levels, and the four-state reset simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its constraint and floorplan checks, early sign-off of both levels, and the four-state reset simulation |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each (`build/signoff/wlp_port`, `build/signoff/wlp_top`) and then the project's own checks, and writes the verdicts to `build/signoff/verdicts.txt` |
 | `make place-port`, `make final-port` | the partition through placement, or to routed GDS |
-| `make views-port-final` | the partition's LEF and Liberty, one corner per session |
-| `make place-top` | the top through placement |
-| `make checks-port`, `make checks-top`, `make checks-cases` | the project's own target checks, and their runs on bad inputs |
+| `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
+| `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before |
+| `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
 
 The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder.
 
@@ -46,9 +47,9 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the behavioural model of the SRAM, which is never synthesized |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `flow/` | flow settings, constraints per mode, floorplan, power grid, scan and clock scripts per level |
-| `checks/` | the project's own checks: scan shift, four-state reset, utilization, channels, SLVT, hold buffers, clock slew, clock tree, summed IR drop |
+| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, utilization, channels, SLVT, hold buffers, clock slew, clock tree, summed IR drop |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, clock schedule |
 | `runs/` | the table of runs, run records and layout pictures |
 
 ## Open items
