@@ -25,23 +25,23 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -15 to +7 ps against the registers.
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -31.5 to -7.1 ps against the registers.
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register.
-``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +17 ps, since each buffer adds about 32 ps.
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +17.4 ps, since each buffer adds about 30 ps.
 ============================================ ============ ========================================================================================================
 
 Built trees
 -----------
 
-After the clock tree of the top (stage 4_1_cts, commit 2ec6c4a), before routing:
+After the clock tree of the top with the widened band (run top-route-1, stage 4_1_cts), before routing:
 
 ================================== ================= ================= =====================================================
 Figure                             SS                FF                Note
 ================================== ================= ================= =====================================================
-``core_clk`` register mean         486.6 ps          279.5 ps          6,556 top registers
-``cfg_clk`` register mean          503.7 ps          260.7 ps          12 root buffers added
-Partition ``core_clk`` pins        297.3 to 342.1 ps 174.6 to 202.6 ps with the partition's 127 to 162 ps, 424 to 504 ps
-SRAM clock pins                    472.3 to 493.3 ps 238.4 to 272.4 ps estimates
+``core_clk`` register mean         543.0 ps          312.1 ps          6,556 top registers, 51 delay buffers
+``cfg_clk`` register mean          560.4 ps          288.9 ps          14 root buffers added
+Partition ``core_clk`` pins        356.2 to 411.0 ps 209.3 to 232.9 ps with the partition's 127 to 162 ps, 483 to 573 ps
+SRAM clock pins                    511.5 to 535.9 ps 268.1 to 282.5 ps estimates
 ================================== ================= ================= =====================================================
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.

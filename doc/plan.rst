@@ -95,7 +95,7 @@ The die is a rectangle near 1.6:1. Ports 0 to 3 sit on the north edge and ports 
 
 The SRAMs keep the orientation of the standard-cell rows (R0, R180, MX or MY only). A macro turned by 90 degrees would have its transistor gates at right angles to every other cell's, which a FinFET process cannot build, and an abstract view would hide that from DRC. Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall with its pins on its west edge, so the band is at least 33.6 um tall plus the rows above and below the macros. The eight macros stand in the band as four facing pairs, the left one of each pair mirrored (MY) so that both face a shared pin channel of 8.64 um that holds the bank stages and hold buffers. The block is about 108 um wide and ends about 40 um from the east edge, where the launch and skid registers sit. The contexts and crossbar lie west of the SRAMs and the AXI registers and timeout unit at the west end.
 
-Utilization is 52% at both levels. The partition's outline is set from its synthesized cell area with scan. The top's area is the die less the partition outlines: the band and the channels between partitions (at most 12 um wide), which also carry the top's buffers near each partition's inner edge. The band height and channel width are chosen so that the top's cells and SRAMs fill 52% of that area. With the partition at 82.944 x 86.94 um, the die is 333.1 x 212.5 um (1.57:1) with a 35.9 um band. The band height is set by the SRAMs, not by the area target, and the top comes to 52.9% at placement.
+Utilization is 52% at both levels. The partition's outline is set from its synthesized cell area with scan. The top's area is the die less the partition outlines: the band and the channels between partitions (at most 12 um wide), which also carry the top's buffers near each partition's inner edge. The band height and channel width are chosen so that the top's cells and SRAMs fill 52% of that area. With the partition at 82.944 x 86.94 um and the band at its minimum of 35.9 um, the die would be 333.1 x 212.5 um (1.57:1) and the top 52.9% full at placement. That band did not route: the SRAMs block M1 to M4, so only M6 carries horizontal wiring past them, and about 1,000 nets must pass the block. The band therefore keeps 30 free rows above and below the SRAMs, which makes it 52.1 um tall, the die 333.1 x 228.7 um (1.46:1) and the top's utilization 35.6%, below the 52% target.
 
 Timing budgets
 --------------

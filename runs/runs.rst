@@ -105,3 +105,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_cts_1.rst``
+   * - top-route-1
+     - wlp_top
+     - b3c940a
+     - global route without overflow, band widened
+     - -60.4
+     - -8300
+     - -5.7
+     - 0
+     - -
+     - -
+     - ``top_route_1.rst``

@@ -1,0 +1,27 @@
+Top with a wider band, to global route
+======================================
+
+Global routing of top-cts-1 did not converge: after 25 minutes in its overflow iterations the congestion report still held about 120,000 overflows, all east of x = 180 um, beside and over the SRAM block and spilling over the partitions to either side of the band. The SRAMs block M1 to M4, so over the block only M6 runs horizontally (about 490 tracks in the 35.9 um band once the M6 straps are taken), while about 1,000 nets must pass it: the write data, masks and addresses of the eastern banks and the read data of every bank on its way to the launch register at the east edge.
+
+The band now keeps 30 rows above and 30 below the SRAM block (``BAND_ROUTING_ROWS``), which makes it 52.11 um tall and the die 333.072 x 228.690 um. The top's planned utilization falls from 52.9% to 35.6%. The run was made with ``make grt-top`` on the flow of commit b3c940a and the routing reserve of the commit after it::
+
+    Outline: partition 82.944 x 86.940 um, gap 0.432 um, strips 1.080 um, band 52.110 um (193 rows, at least 51.960)
+    Outline: die 333.072 x 228.690 um (1.456:1), top area 18481 um2, planned utilization 35.6%
+
+With the platform's 25% reserve on every layer, global routing ended on 9 overflows at 22% usage (GRT-0116), and it suggested 23%. With 20% it ended clean::
+
+    Total          4246505        938893           22.11%             0 /  0 /  0
+
+The taller band made the tree longer: the registers' mean arrival is 543.0 ps at SS (486.6 ps before), the partition pins 356.2 to 411.0 ps, the SRAM clock pins 511.5 to 535.9 ps, and cfg_clk took 14 root buffers to reach 560.4 ps. After the tree's repair the worst setup slack was -106.7 ps, again on the launch clock gate's enable and ten more gate enables, and hold was met but for one skid-register input at -5.7 ps that setup holds against.
+
+================================= ============== ==============
+Figure                            top-cts-1      top-route-1
+================================= ============== ==============
+Band height                       35.91 um       52.11 um
+Planned utilization               52.9%          35.6%
+Global route overflow             about 120,000  0
+core_clk register mean (SS)       486.6 ps       543.0 ps
+Setup slack after the tree        -66.4 ps       -106.7 ps
+================================= ============== ==============
+
+At the time of writing, repair at global route had brought the setup TNS from -21.1 ns to -8.3 ns with the worst slack at -60.4 ps. The layout after the tree is ``runs/pictures/wlp_top_cts.png``.

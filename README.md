@@ -2,11 +2,13 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** The partition has been taken to GDS and through a whole sign-off run, in which every check passed, and its figures are recorded. The top has reached detailed placement. Open items are listed in `signoff/pending` and below. The RTL is not frozen yet.
+**The design is not signed off.** The partition has a routed database and GDS and passed its whole sign-off run (SIGNOFF PASS, run port-signoff-3). The top has its clock tree and a global route without overflow on the routed partition's views; its detailed routing, GDS and whole sign-off run are the next steps. Open items are listed in `signoff/pending` and below.
 
-![The placed top: eight partitions in two rows, the band with the top's logic, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top_place.png)
+**RTL freeze.** The RTL is frozen at commit 4089e6c, the last commit that changed `rtl/`. From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The runs of this pass asked for no RTL change: the top's remaining setup misses are placement and clock-gate timing, and the batch hold gap below is a budget between the levels.
 
-The placed top (run top-place-2). The partition's own picture is `runs/pictures/wlp_port.png`.
+![The top after its clock tree: eight partitions in two rows, the widened band with the top's logic, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top_cts.png)
+
+The top after its clock tree (run top-route-1). The placed top before the band was widened is `runs/pictures/wlp_top_place.png` (run top-place-2). The partition's own picture is `runs/pictures/wlp_port.png`.
 
 ## Targets and results
 
@@ -14,20 +16,19 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps (placement: -47 ps) | +38.6 ps routed, both modes, all corners | -23.5 ps placed, ideal clocks; write loop +84.8 ps | port-signoff-2, top-place-2 |
-| hold slack, SS and FF | 0 ps | +7.6 ps | not built | port-signoff-2 |
-| throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | bench, `signoff --only bench` |
-| utilization | 52% (own check: within 2 points) | 53.7% | 52.9% at placement | port-signoff-2, top-place-2 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +38.6 ps routed, both modes, all corners | -106.7 ps after the tree (11 clock-gate enables), -60.4 ps at global route | port-signoff-3, top-route-1 |
+| hold slack, SS and FF | 0 ps | +7.6 ps | batch inputs about -120 ps at the partition pins, left to sign-off; elsewhere met after the tree | port-signoff-3, top-cts-1 |
+| throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
+| utilization | 52% (own check: within 2 points) | 53.7% | 35.6% planned, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-route-1 |
 | channels between partitions | at most 12 um | n/a | 0.432 um gaps, no cells in them | top-place-2 |
-| SLVT share | at most 32% | 17.1% | not measured | port-signoff-2, own check |
-| skew per domain | at most 100 ps | 17.3 ps core, 19.8 ps se | not built | port-signoff-2 |
-| core_clk insertion | under 595 ps | 152.5 ps mean arrival inside the partition | not built | port-signoff-2 |
-| hold buffers | under 8% of cell area | 3.07% | not built | port-signoff-2, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | not run | port-signoff-2 |
-| DRC and LVS | clean | clean | not built | port-signoff-2 |
-| sign-off | SIGNOFF PASS in both modes | 26 checks pass; the `--record` run failed only on a pending row that then covered nothing, since removed; no confirming run since | not run | port-signoff-2, port-record |
-
-`make ci` on the commit that adds this table passed lock, design, bench and mutants at both levels (mutants 29 of 30 and 20 of 20 at the top, 30 of 30 and 18 of 20 at the partition, at least 26 and 14 required), the partition flow to global placement with its checks, and the early sign-off of both levels.
+| SLVT share | at most 32% | 17.1% | not measured on a final layout | port-signoff-2, own check |
+| skew per domain | at most 100 ps | 19.8 ps | not measured on a final layout | port-signoff-3 |
+| core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 543.0 ps register mean after the tree, partitions' registers about 483 to 573 ps | top-route-1 |
+| hold buffers | under 8% of cell area | 3.07% | not measured on a final layout | port-signoff-2, own check |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | not run | port-signoff-3 |
+| DRC and LVS | clean | clean | not built | port-signoff-3 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 26 checks | not run | port-signoff-3 |
 
 ## Using the repository
 
@@ -54,10 +55,11 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top has no clock tree, routing, GDS or whole sign-off run yet, and its flat timing with the partitions' own paths has not been run.
-- The partition's utilization (53.7% routed, 50.0% at global placement) meets the own check's two-point window with half a point to spare at each end, because layout adds about 7% to the placed cells.
-- The top misses setup at placement by 23.5 ps on the write masks of the two banks farthest from the crossbar (within the placement allowance), and its views of the partition come from the placed partition without its clock tree.
-- The partition's figures are recorded in `runs/signoff.csv` (run port-record). A whole run after that, which should give the partition's first SIGNOFF PASS, has not been made.
+- The top is not yet detail-routed, so it has no GDS, whole sign-off run, flat timing across the hierarchy, scan shift simulation or final-layout figures for the own checks (clock tree, hold buffers, SLVT, clock slew, summed IR drop).
+- `make signoff` has not been run from a clean checkout. Its steps were run one by one on the build folder, as the run records say.
+- Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap of about 120 ps to sign-off. Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
+- The top's utilization is 35.6%, not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
+- Setup at the top: the enables of the launch clock gate and of some SRAM write gates miss by up to 106.7 ps after the tree, since a gate is clocked ahead of its registers and the write gates now sit beside their SRAMs.
+- The partition's utilization (53.7% routed) meets the own check's two-point window with half a point to spare.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
-- Mutants that survive the bench: at the top, `~test_mode` stuck at 1 in the SRAM write enable of `wlp_bank_ram` (the bench runs in functional mode only, and the shift-mode hold of the SRAM enables is not yet covered by the scan simulation); at the partition, the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`.
-- Not yet run on final layouts: scan shift simulation of the top, flat timing across the hierarchy, and the clock, hold-buffer and IR checks of the top.
+- Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
