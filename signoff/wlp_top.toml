@@ -9,7 +9,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 port_views = "build/flow/wlp_port/views"
 
 [files]
-synth = "build/flow/wlp_top/results/asap7/wlp_top/base/1_synth.v"
+synth = "build/flow/wlp_top/results/asap7/wlp_top/base/1_2_yosys.v"
 odb = "build/flow/wlp_top/results/asap7/wlp_top/base/6_final.odb"
 gds = "build/flow/wlp_top/results/asap7/wlp_top/base/6_final.gds"
 
