@@ -25,3 +25,15 @@ Setup slack after the tree        -66.4 ps       -106.7 ps
 ================================= ============== ==============
 
 At the time of writing, repair at global route had brought the setup TNS from -21.1 ns to -8.3 ns with the worst slack at -60.4 ps. The layout after the tree is ``runs/pictures/wlp_top_cts.png``.
+
+The project's own checks were run on this run's database after the tree (``4_cts.odb``), since the routed one did not exist yet::
+
+    PASS scan_sim wlp_top: 37 chains, 49467 flops, lengths 1294/1294/1381/1382/... /1639/1639/1639/1639/103, every pattern arrived
+    FAIL utilization wlp_top: 38.7% (target 52 +/- 2)
+    PASS slvt wlp_top: 7.3% of 29416 cells (at most 32%)
+    PASS hold_buffers wlp_top: 1.33% of 4831.0 um2 of cells (877 buffers, 64.2 um2; at most 8%)
+    PASS channels wlp_top: widest of 6 channels 0.43 um (at most 12)
+
+The scan simulation shifts through all 37 chains of the top and the eight partitions, with each partition's routed database in place. Repair at global route added hold buffers after these figures, so the hold-buffer share is a lower bound. The clock tree and clock slew checks need extracted parasitics and wait for the routed layout.
+
+Detailed routing (``make route-top``, 12 threads) started from this database. Its first pass ended on 23,716 violations, and the first repair pass had brought them to 15,073 when this record was written.

@@ -20,12 +20,13 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | hold slack, SS and FF | 0 ps | +7.6 ps | batch inputs about -120 ps at the partition pins, left to sign-off; elsewhere met after the tree | port-signoff-3, top-cts-1 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
-| utilization | 52% (own check: within 2 points) | 53.7% | 35.6% planned, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-route-1 |
-| channels between partitions | at most 12 um | n/a | 0.432 um gaps, no cells in them | top-place-2 |
-| SLVT share | at most 32% | 17.1% | not measured on a final layout | port-signoff-2, own check |
+| utilization | 52% (own check: within 2 points) | 53.7% | 38.7% after the tree, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-route-1 |
+| channels between partitions | at most 12 um | n/a | 0.43 um | top-route-1 |
+| scan shift through every chain | every pattern arrives | passes (port-signoff-2) | 37 chains, 49,467 flops, every pattern arrived | top-route-1, own check |
+| SLVT share | at most 32% | 17.1% | 7.3% after the tree | port-signoff-2, top-route-1, own check |
 | skew per domain | at most 100 ps | 19.8 ps | not measured on a final layout | port-signoff-3 |
 | core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 543.0 ps register mean after the tree, partitions' registers about 483 to 573 ps | top-route-1 |
-| hold buffers | under 8% of cell area | 3.07% | not measured on a final layout | port-signoff-2, own check |
+| hold buffers | under 8% of cell area | 3.07% | 1.33% after the tree, before repair at global route | port-signoff-2, top-route-1, own check |
 | static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | not run | port-signoff-3 |
 | DRC and LVS | clean | clean | not built | port-signoff-3 |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 26 checks | not run | port-signoff-3 |
@@ -55,7 +56,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top is not yet detail-routed, so it has no GDS, whole sign-off run, flat timing across the hierarchy, scan shift simulation or final-layout figures for the own checks (clock tree, hold buffers, SLVT, clock slew, summed IR drop).
+- The top's detailed routing had not finished when this was written, so the top has no GDS, whole sign-off run or flat timing across the hierarchy, and its clock tree, clock slew and summed IR checks have not run on extracted parasitics. Its scan shift simulation, SLVT, hold-buffer and channel checks ran after the tree.
 - `make signoff` has not been run from a clean checkout. Its steps were run one by one on the build folder, as the run records say.
 - Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap of about 120 ps to sign-off. Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
 - The top's utilization is 35.6%, not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
