@@ -22,7 +22,7 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
 | utilization | 52% (own check: within 2 points) | 53.7% | 38.7% after the tree, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-route-1 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-route-1 |
-| scan shift through every chain | every pattern arrives | passes (port-signoff-2) | 37 chains, 49,467 flops, every pattern arrived | top-route-1, own check |
+| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived | top-route-1, own check |
 | SLVT share | at most 32% | 17.1% | 7.3% after the tree | port-signoff-2, top-route-1, own check |
 | skew per domain | at most 100 ps | 19.8 ps | not measured on a final layout | port-signoff-3 |
 | core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 543.0 ps register mean after the tree, partitions' registers about 483 to 573 ps | top-route-1 |
