@@ -109,9 +109,9 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - wlp_top
      - b3c940a
      - global route without overflow, band widened
-     - -60.4
-     - -8300
-     - -5.7
+     - -58.7
+     - -132.1
+     - -145.8
      - 0
      - -
      - -

@@ -24,7 +24,11 @@ core_clk register mean (SS)       486.6 ps       543.0 ps
 Setup slack after the tree        -66.4 ps       -106.7 ps
 ================================= ============== ==============
 
-At the time of writing, repair at global route had brought the setup TNS from -21.1 ns to -8.3 ns with the worst slack at -60.4 ps. The layout after the tree is ``runs/pictures/wlp_top_cts.png``.
+Repair at global route took 38 minutes. Setup ended at -58.7 ps on 30 endpoints (TNS -132.1 ps), led again by the launch clock gate's enable. Hold ended at -145.8 ps (TNS -1,571 ps) on ``u_launcher.read_node_id``, which repair could not mend within its margin (RSZ-0064); with placement parasitics after the tree the same path met hold by 11.7 ps, so the global-route estimate of its capture clock's wiring is the cause to read next::
+
+    final |       0 |    6029 |      171 |      0 |    27 |    +0.2% |  -58.724 |   -34487.4 |     -132.1 |     30 | u_launcher.u_launch_gate.icg/ENA
+    final |       9 |       0 |            0 |    +0.1% | -145.759 | -1571.334 | u_launcher.read_node_id[0]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin. The layout after the tree is ``runs/pictures/wlp_top_cts.png``.
 
 The project's own checks were run on this run's database after the tree (``4_cts.odb``), since the routed one did not exist yet::
 

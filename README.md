@@ -16,8 +16,8 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +38.6 ps routed, both modes, all corners | -106.7 ps after the tree (11 clock-gate enables), -60.4 ps at global route | port-signoff-3, top-route-1 |
-| hold slack, SS and FF | 0 ps | +7.6 ps | batch inputs about -120 ps at the partition pins, left to sign-off; elsewhere met after the tree | port-signoff-3, top-cts-1 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +38.6 ps routed, both modes, all corners | -106.7 ps after the tree (11 clock-gate enables), -58.7 ps at global route (30 endpoints) | port-signoff-3, top-route-1 |
+| hold slack, SS and FF | 0 ps | +7.6 ps | -145.8 ps at global route (launcher read registers); batch inputs about -120 ps at the partition pins, left to sign-off | port-signoff-3, top-route-1 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
 | utilization | 52% (own check: within 2 points) | 53.7% | 38.7% after the tree, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-route-1 |
