@@ -113,6 +113,6 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -132.1
      - -145.8
      - 0
-     - -
+     - 6357 after two repair passes, not converged
      - -
      - ``top_route_1.rst``

@@ -40,4 +40,10 @@ The project's own checks were run on this run's database after the tree (``4_cts
 
 The scan simulation shifts through all 37 chains of the top and the eight partitions, with each partition's routed database in place. Repair at global route added hold buffers after these figures, so the hold-buffer share is a lower bound. The clock tree and clock slew checks need extracted parasitics and wait for the routed layout.
 
-Detailed routing (``make route-top``, 12 threads) started from this database. Its first pass ended on 23,716 violations, and the first repair pass had brought them to 15,073 when this record was written.
+Detailed routing (``make route-top``, 12 threads, not the 8 that the other runs pinned) started from the global-route database. It is not converging at a pace that ends within the session::
+
+    [INFO DRT-0199]   Number of violations = 23716.    first pass, 25 minutes
+    [INFO DRT-0199]   Number of violations = 7295.     first repair pass, 50 minutes
+    [INFO DRT-0199]   Number of violations = 6357.     second repair pass, 35 minutes
+
+The router writes no violation report before it ends, so where the violations lie has not been read. The SRAM pin channels, 8.64 um wide with about 400 pins between two facing SRAMs, and the spots where global routing overflowed before the last fix are the first places to look. The run was left going, and no routed database, GDS or sign-off run of the top came from it.

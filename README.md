@@ -56,7 +56,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top's detailed routing had not finished when this was written, so the top has no GDS, whole sign-off run or flat timing across the hierarchy, and its clock tree, clock slew and summed IR checks have not run on extracted parasitics. Its scan shift simulation, SLVT, hold-buffer and channel checks ran after the tree.
+- The top's detailed routing did not converge within the session (23,716, 7,295 and 6,357 violations after its first three passes, run top-route-1), so the top has no GDS, whole sign-off run or flat timing across the hierarchy, and its clock tree, clock slew and summed IR checks have not run on extracted parasitics. Its scan shift simulation, SLVT, hold-buffer and channel checks ran after the tree.
 - `make signoff` has not been run from a clean checkout. Its steps were run one by one on the build folder, as the run records say.
 - Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap of about 120 ps to sign-off. Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
 - The top's utilization is 35.6%, not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
