@@ -62,7 +62,12 @@ export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
 export M6_STRAP_OFFSET = 1.0
 
-# Placement
+# Placement. At the platform's density of 0.6 the ready queue packed to 75% in places once its
+# clock gates' trees and the repair were in, and half of the detailed router's violations lay in
+# one 20 x 20 um patch of it (run top-route-2). The band is under 40% full, so its cells spread
+# to 0.45 with a site of padding on each side during global placement.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
