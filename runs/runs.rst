@@ -116,3 +116,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 6357 after two repair passes, not converged
      - -
      - ``top_route_1.rst``
+   * - top-route-2
+     - wlp_top
+     - 00f2499
+     - detailed route of top-route-1 again, with violation reports; stopped in its fourth pass
+     - -58.7
+     - -132.1
+     - -145.8
+     - 0
+     - 7295 after the first repair pass, over half in four tiles of the ready queue
+     - -
+     - ``top_route_2.rst``
+   * - top-route-3
+     - wlp_top
+     - 2d90c18
+     - placement at density 0.45 to detailed route
+     - -224.8
+     - -1548.6
+     - -74.0
+     - 0
+     - 4820 after the first repair pass
+     - -
+     - ``top_route_3.rst``
