@@ -1,6 +1,8 @@
 # Donousa-WLP top
 include = "signoff/wlp_top.limits.toml"
 design = "designs/wlp_top.json"
+# The top holds eight partitions and eight SRAMs: every tool gets three times its usual time
+patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # The partition's views: those of the routed partition, or for the early checks those of the

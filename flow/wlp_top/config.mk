@@ -94,5 +94,11 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
+# Detailed routing stops after its first three passes, which took about 70 minutes on 14 threads
+# and left 4,251 violations (run top-route-3); in run top-route-2 the fourth pass was a third done
+# after 21 minutes. The routed database and its violations go to sign-off as they stand, where
+# they are listed, until the placement routes clean.
+export DETAILED_ROUTE_END_ITERATION = 3
+
 # Reports
 export SKIP_REPORT_METRICS = 1
