@@ -94,10 +94,10 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
-# Detailed routing stops after its first three passes, which took about 70 minutes on 14 threads
-# and left 4,251 violations (run top-route-3); in run top-route-2 the fourth pass was a third done
-# after 21 minutes. The routed database and its violations go to sign-off as they stand, where
-# they are listed, until the placement routes clean.
+# Detailed routing stops after its fourth pass (the router counts its first as 0). The first three
+# took about 70 minutes on 14 threads and left 4,251 violations (run top-route-3). The routed
+# database and its violations go to sign-off as they stand, where they are listed, until the
+# placement routes clean.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # Reports
