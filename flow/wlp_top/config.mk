@@ -25,6 +25,8 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/wlp_port.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SYNTH_BLACKBOXES = wlp_port
 export GDS_ALLOW_EMPTY = fake.*
+# The partition's layout goes into the top's GDS, from the routed partition
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/wlp_port/results/asap7/wlp_port/base/6_final.gds
 
 # Libraries
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -6,9 +6,9 @@ Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work
 
 **RTL freeze.** The RTL is frozen at commit 4089e6c, the last commit that changed `rtl/`. From here on a change to `rtl/` needs a reason from a report, a review or a failing test. Run top-route-3 gives the reason for the next one: the launch and skid clock gates in `wlp_launcher` take `launch_ready` into their enables in the cycle that it arrives, which no layout can time (see the open items). The batch hold gap below is a budget between the levels and needs no RTL change.
 
-![The top after its clock tree: eight partitions in two rows, the widened band with the top's logic, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top_cts.png)
+![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
 
-The top after its clock tree (run top-route-1). The placed top before the band was widened is `runs/pictures/wlp_top_place.png` (run top-place-2). The partition's own picture is `runs/pictures/wlp_port.png`.
+The routed top (run top-route-3, with its router's violations). The top after its tree in run top-route-1 is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The partition's own picture is `runs/pictures/wlp_port.png`.
 
 ## Targets and results
 
