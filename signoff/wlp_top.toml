@@ -41,11 +41,33 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# The AXI registers are word-aligned and at most 16 bits wide (interface specification, register map),
+# and their responses are OKAY (0b00) or SLVERR (0b10), which differ in bit 1 only
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+  "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no register holds bits 31:16, so their data and strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+# The raw core and se resets enter each partition, which synchronizes them inside (the partition's
+# own sign-off checks those synchronizers); the top sees only the partition's pins
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "se_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.se_rst_n"]
+modes = ["func"]
+reason = "raw resets into the hardened partitions, synchronized inside each partition, whose own sign-off run checks the synchronizers"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "se_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "raw resets from outside pins, synchronized in each domain that uses them"
+reason = "raw resets from outside pins, synchronized in the top's domains that use them; se_rst_n reaches only the partitions"
 
 # Clock ports
 [[timing.port]]
