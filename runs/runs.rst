@@ -130,11 +130,22 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-route-3
      - wlp_top
      - 2d90c18
-     - placement at density 0.45 to detailed route
+     - placement at density 0.45 to GDS, detailed route capped at four passes
      - -224.8
      - -1548.6
      - -74.0
      - 0
-     - 4820 after the first repair pass
+     - 1155 after the fourth pass
      - -
      - ``top_route_3.rst``
+   * - top-signoff-1
+     - wlp_top
+     - 15e7e45
+     - whole sign-off run, both modes, every corner; SIGNOFF FAIL
+     - -173.9
+     - -3032
+     - -135.4
+     - 0
+     - 1155 (router), 14 deck rules on 157 of 782 windows
+     - 5114.5
+     - ``top_signoff_1.rst``

@@ -1,7 +1,7 @@
 Top with a spread placement, to detailed route
 ==============================================
 
-The top was placed again from the floorplan of top-route-1 at a placement density of 0.45, with one site of padding on each side of every cell during global placement (commit 2d90c18), and taken through the tree and global route with 3 threads (``make`` on the top's flow: ``do-place``, ``do-cts``, ``do-grt``). The densest 20 x 20 um tile after the tree fell from 67% to 54% (``scripts/cell_density.tcl``)::
+The top was placed again from the floorplan of top-route-1 at a placement density of 0.45, with one site of padding on each side of every cell during global placement (commit 2d90c18), and taken through the tree and global route with 3 threads (the top's flow with ``do-place``, ``do-cts``, ``do-grt``, in a work folder of its own, then moved to ``build/flow/wlp_top``). The densest 20 x 20 um tile after the tree fell from 67% to 54% (``scripts/cell_density.tcl``)::
 
     tile x 100-120 y 100-120 um: 215.0 um2 of cells, 54%
     tile x 140-160 y 100-120 um: 198.6 um2 of cells, 50%
@@ -37,6 +37,28 @@ Both gates take ``launch_ready`` into their enable in the cycle that it arrives.
 Detailed route
 --------------
 
-``make route-top NUM_CORES=14``, with the flow's default of up to 64 passes. First pass::
+A first attempt with the flow's default of up to 64 passes (``make route-top NUM_CORES=14``) gave 22,953, 4,820 and 4,251 violations after its first three passes in about 70 minutes, and was stopped at the start of its fourth so that a routed database would reach sign-off within the session. The flow now stops after the fourth pass (``DETAILED_ROUTE_END_ITERATION = 3``, commit 3f0b1be), and the same command, again on 14 threads, repeated the first three counts exactly. The fourth pass took 38 minutes and brought the count to 1,155::
 
     [INFO DRT-0199]   Number of violations = 22953.
+    [INFO DRT-0199]   Number of violations = 4820.
+    [INFO DRT-0199]   Number of violations = 4251.
+    [INFO DRT-0199]   Number of violations = 1155.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     42      0     26      0      3      0      3      0
+    EOL                  0     16      0     21      0     19      0      6      0      3      0      0
+    Metal Spacing        7     31      0    201      0     75      0     63      0     24      0      1
+    Recheck              0     18      0     10      0      1      0      0      0      0      0      0
+    Short                0     79      8     75      3     43      1     36      0      9      0      0
+    eolKeepOut           0     84      0     67      0    126      0     45      0      9      0      0
+    [INFO DRT-0267] cpu time = 12:17:51, elapsed time = 01:44:27, memory = 19125.12 (MB), peak = 23858.55 (MB)
+
+Binned by 20 um tiles (``python3 scripts/drc_tiles.py 5_route_drc.rpt 20``), 790 of the 1,155 lie in two tiles of the ready queue::
+
+    tile x   100-  120 y   100-  120: 482
+    tile x   100-  120 y   120-  140: 308
+    tile x   180-  200 y   100-  120: 51
+    tile x     0-   20 y   120-  140: 35
+
+Read by query of the routed database, the tile at x 100 to 120 um and y 100 to 120 um holds 359 of the queue's scan flops and 116 BUFx8 clock buffers of its entries' gated trees: each of the queue's entry clock gates drives about 33 flops, and the tree builder gave each a root and two leaf buffers, so a BUFx8 with its wide pins stands beside every three flops. Fewer, smaller leaf buffers under those gates are the next step for routing; the fourth pass's steep fall (4,251 to 1,155) also says that more passes would go further.
+
+The GDS merge first stopped, because the partition's layout was not given to it (``LEF Cell 'wlp_port' has no matching GDS/OAS cell``); with ``ADDITIONAL_GDS`` naming the routed partition's GDS it wrote ``6_final.gds`` (commit 15e7e45). The routed top is ``runs/pictures/wlp_top.png``; its sign-off run is top-signoff-1.
