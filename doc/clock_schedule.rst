@@ -33,16 +33,18 @@ Partition ``core_clk`` pins (8)              early        Early by the partition
 Built trees
 -----------
 
-After the clock tree of the top with the widened band (run top-route-1, stage 4_1_cts), before routing:
+After the clock tree of the top with the spread placement (run top-route-3, stage 4_1_cts), before routing:
 
 ================================== ================= ================= =====================================================
 Figure                             SS                FF                Note
 ================================== ================= ================= =====================================================
-``core_clk`` register mean         543.0 ps          312.1 ps          6,556 top registers, 51 delay buffers
-``cfg_clk`` register mean          560.4 ps          288.9 ps          14 root buffers added
-Partition ``core_clk`` pins        356.2 to 411.0 ps 209.3 to 232.9 ps with the partition's 127 to 162 ps, 483 to 573 ps
-SRAM clock pins                    511.5 to 535.9 ps 268.1 to 282.5 ps estimates
+``core_clk`` register mean         497.8 ps          285.4 ps          6,556 top registers, 47 delay buffers
+``cfg_clk`` register mean          520.1 ps          267.8 ps          12 root buffers added
+Partition ``core_clk`` pins        313.4 to 360.3 ps 182.5 to 208.4 ps with the partition's 127 to 162 ps, about 440 to 522 ps
+SRAM clock pins                    481.8 to 498.7 ps 246.1 to 253.5 ps estimates
 ================================== ================= ================= =====================================================
+
+The routed top's sign-off run (run top-signoff-1) measured a port skew of 161.8 ps at SS for ``core_clk``: the launch registers, which hang below the launch clock gate, are clocked at 697.4 ps against a mean of 535.6 ps. That is not a scheduled offset; it is a miss, listed with the launch gate's setup miss. The tree of run top-route-1 (widened band, platform placement density) had a register mean of 543.0 ps at SS.
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 
