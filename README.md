@@ -59,10 +59,10 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 - The top's detailed routing does not end clean. Over half of its violations lay in the ready queue, packed to 67% in a 20 um tile at the platform's placement density (run top-route-2); spread to a density of 0.45 (54% in the densest tile) it had 1,155 after four passes (run top-route-3), 790 of them in two tiles where the queue's entry clock gates have a BUFx8 beside every three flops. `DETAILED_ROUTE_END_ITERATION` stops it after four passes so that the routed database reaches sign-off; the DRC and LVS misses sit at these violations.
 - `test_mode` is unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits have no port buffer, since the flow leaves ports under case analysis alone; `scan_clk` then reaches the partitions late, and flat timing in shift mode misses hold by up to 280 ps (run top-signoff-1).
 - Static IR drop at the top is 4.50% on VDD in the north port strip, against its 1.9% share: the strip's rails reach the M7 supply pins only through the straps over the partitions (run top-signoff-1).
-- The own clock-tree check stops on the top, since the partition's latency file has no `scan_clk`; skew and insertion through the partitions are not measured by it.
+- The own clock-tree check stops on the top, since the partition's latency file has no `scan_clk`; skew and insertion through the partitions are not measured by it (run top-signoff-1).
 - `make signoff` has not been run from a clean checkout, which would take longer than a session (the top's route alone about two hours). Its steps were run one by one on the build folder, as the run records say.
 - Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap to sign-off, which reports -122.1 ps on 2,290 endpoints, while flat timing across both levels finds 10 hold misses at SS (run top-signoff-1). Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
-- The top's utilization is 35.6%, not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
+- The top's utilization is 40.3% on its routed layout (35.6% planned at the floorplan), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
 - Setup at the top: the launch and skid clock gates take `launch_ready` into their enables in the cycle that it arrives. The port leaves 330 ps inside, counted from the registers' mean arrival; each gate sits at the root of over 500 registers and is clocked about 230 ps ahead of that mean, and its setup time is 72 to 87 ps at SS, so the enable misses even with no logic before it (-137.4 ps after the tree, -224.8 ps at global route, run top-route-3). The fix is in the RTL: an enable that reaches the launch and skid registers as a load enable, as the plan's budget for `launch_ready` (330 ps for a fan-out of about 1,060) assumes, or a clock-gate enable computed one cycle earlier.
 - The partition's utilization (53.7% routed) meets the own check's two-point window with half a point to spare.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
