@@ -87,4 +87,10 @@ Run on ``6_final.odb`` and its SPEF (``make utilization-top channels-top slvt-to
 
 The clock-slew check judges nothing, because the constraints set no clock-path slew limit; its figures are readings. The clock-tree check stops on the top, since the partition's latency file from ``make clock-tree-port`` has no ``scan_clk`` entry, which the top's functional constraints define; skew and insertion through the partitions are therefore not measured by it. Summed IR drop: VDD 4.688% (partition 0.19%, top 4.50%), VSS 1.762%.
 
-A second whole run with ``--record``, for the record check's row, was started on commit 284d96d (``--out build/signoff/wlp_top_rec``).
+A second whole run with ``--record`` on commit 284d96d (``--out build/signoff/wlp_top_rec``, the deck again left out) wrote the top's figures to ``runs/signoff.csv``; its structure and crossings passed, and the pending list in force when it started covered the rest but for the clock items and the routing check's shorts, which were listed after it had started::
+
+    FAIL  routing      4 of 33 items passed, 757 s
+            fail shorts: 211 shorts: _17256_ to u_context.older[117] on V2 at 15.957 121.923 um, ...
+    FAIL  clocks       8 of 13 items passed, 2362 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wlp_top (not signed off): 22 passed; failed: routing, clocks; open: ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
