@@ -44,8 +44,6 @@ module wlp_launcher
   logic                                launch_load;
   logic                                skid_load;
   logic                                read_clk;
-  logic                                launch_clk;
-  logic                                skid_clk;
   logic                                launch_tag;
   logic                                seen_valid;
   logic                                seen_tag;
@@ -98,14 +96,6 @@ module wlp_launcher
     end
   end
 
-  // Gate the data clocks, so that launch_ready drives two clock-gate enables rather than every data bit
-  wlp_clock_gate u_launch_gate (
-    .clk         (clk),
-    .enable      (launch_load),
-    .test_enable (scan_en),
-    .gated_clk   (launch_clk)
-  );
-
   // Take the skid register first, zeroing the lanes at and above the count on the way in
   assign read_take = read_lanes & {WAVE_LANES{~skid_valid}};
   assign skid_take = skid_lanes & {WAVE_LANES{skid_valid}};
@@ -115,10 +105,14 @@ module wlp_launcher
                                                         | (skid_index[lane*INDEX_WIDTH +: INDEX_WIDTH] & {INDEX_WIDTH{skid_take[lane]}});
   end
 
-  always_ff @(posedge launch_clk) begin
-    launch_node_id <= skid_valid ? skid_node_id : read_node_id;
-    launch_count <= skid_valid ? skid_count : read_count;
-    launch_index <= launch_wave;
+  // Load enables rather than clock gates: launch_ready arrives late in the cycle, and a clock gate
+  // needs its enable ahead of a clock edge that reaches it earlier than its registers' own
+  always_ff @(posedge clk) begin
+    if (launch_load) begin
+      launch_node_id <= skid_valid ? skid_node_id : read_node_id;
+      launch_count <= skid_valid ? skid_count : read_count;
+      launch_index <= launch_wave;
+    end
   end
 
   // Load the skid register while the launch register is held
@@ -130,18 +124,13 @@ module wlp_launcher
 
   assign skid_load = ~launch_ready & ~skid_valid & launch_valid;
 
-  wlp_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_node_id <= read_node_id;
-    skid_count <= read_count;
-    skid_lanes <= read_lanes;
-    skid_index <= read_data;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_node_id <= read_node_id;
+      skid_count <= read_count;
+      skid_lanes <= read_lanes;
+      skid_index <= read_data;
+    end
   end
 
   // Detect a transfer from the toggle bit, so that launch_ready feeds nothing but the launch and skid enables

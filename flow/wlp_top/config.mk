@@ -96,11 +96,10 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
-# Detailed routing stops after its fourth pass (the router counts its first as 0). The first three
-# took about 70 minutes on 14 threads and left 4,251 violations (run top-route-3). The routed
-# database and its violations go to sign-off as they stand, where they are listed, until the
-# placement routes clean.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after its seventh pass (the router counts its first as 0). The first three
+# took about 70 minutes on 14 threads and left 4,251 violations, and the fourth cut them to 1,155
+# (run top-route-3). The routed database and any violations left go to sign-off as they stand.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # Reports
 export SKIP_REPORT_METRICS = 1

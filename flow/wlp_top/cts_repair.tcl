@@ -1,5 +1,8 @@
 # Repair after the top's clock tree
 
+# Take out the root buffer below each ready-queue entry's clock gate
+source [file join [file dirname [info script]] queue_clock.tcl]
+
 # Bring the cfg_clk tree to the mean arrival of the core_clk tree. The constraints can be read
 # only once with the tree in place, since a port delay that counts from a register's clock pin
 # can't be replaced, so this runs on the placed constraints with the clocks propagated.

@@ -13,3 +13,6 @@ foreach region [$block getRegions] {
     puts "Launch region released before legalization"
   }
 }
+
+# Buffer the ports that the placer passed over
+source [file join [file dirname [info script]] port_buffers.tcl]

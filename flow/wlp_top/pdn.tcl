@@ -27,6 +27,17 @@ add_pdn_stripe -grid top -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing $::env
   -pitch $::env(M5_STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::env(M6_STRAP_SPACING) \
   -pitch $::env(M6_STRAP_PITCH) -offset $::env(M6_STRAP_OFFSET) -extend_to_boundary
+# The regular M6 pattern leaves the north port strip with a VSS strap only, since its VDD strap
+# would fall past the core's edge, and the strip's VDD rails then reached M7 through a 32 nm
+# sliver of M6: 4.50% of drop at its port buffers (run top-signoff-1). One more VDD strap runs
+# along that strip, 0.13 um clear of the partitions and 0.17 um clear of the VSS strap.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set strip [expr {$::env(PORT_STRIP_ROWS) * 0.27}]
+add_pdn_stripe -grid top -layer M6 -width $::env(M6_STRAP_WIDTH) -pitch $core_height \
+  -offset [expr {$core_height - $strip + 0.13 + $::env(M6_STRAP_WIDTH) / 2.0}] -nets VDD \
+  -number_of_straps 1 -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
 
