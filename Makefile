@@ -9,7 +9,9 @@ BUILD_DIR := $(CURDIR)/build/flow
 # flow puts in, and synthesis maps no flop to them since they are not plain flops.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The platform's flow runs one step at a time: its floorplan constraints have no rule of their
+# own, so a parallel make that reaches them first stops
+flow = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
 	NUM_CORES=$(NUM_CORES) \

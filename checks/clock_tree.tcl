@@ -60,9 +60,13 @@ if {[llength $partitions]} {
 
 # Collect each clock's sinks: registers, macro clock pins and partition clock pins
 set sinks {}
+# A hardened block's pins come from the clock network below, with the clocks that reach them: its
+# timing model counts as a register of every clock, and would bring in pins that no clock reaches
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    dict lappend sinks [get_name $clock] $pin
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      dict lappend sinks [get_name $clock] $pin
+    }
   }
 }
 foreach pin $clock_pins {
@@ -98,7 +102,7 @@ dict for {clock pins} $sinks {
     if {[get_full_name [$pin instance]] in $partitions} {
       set port [get_name [$pin port]]
       if {![dict exists $partition_latency $port]} {
-        puts "FAIL $name: cannot run: no partition latency for its port $port"
+        puts "FAIL $name: cannot run: no partition latency for its port $port, which $clock reaches"
         exit 1
       }
       lassign [dict get $partition_latency $port] inner_first inner_last inner_latest

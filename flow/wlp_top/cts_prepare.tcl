@@ -38,3 +38,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock gates: $moved SRAM clock gates moved beside their SRAM clock pins"
+
+# Move the launcher's read clock gate to the middle of its registers. Placement put it by the logic
+# of its enable, up to 130 um from the registers it clocks, and those were clocked 280 ps after the
+# tree's mean (own clock-tree check on the routed top of run top-route-3). Its enable comes from
+# registers and has most of a cycle.
+set gate [$block findInst u_launcher.u_read_gate.icg]
+if {$gate eq "NULL"} {
+  utl::error FLW 906 "cts_prepare: no clock gate u_launcher.u_read_gate.icg"
+}
+set xs {}
+set ys {}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm getInst] ne $gate} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set middle [expr {[llength $xs] / 2}]
+$gate setLocation [lindex $xs $middle] [lindex $ys $middle]
+$gate setPlacementStatus PLACED
+puts "Clock gates: u_launcher.u_read_gate.icg moved to the median of its [llength $xs] registers"

@@ -9,7 +9,7 @@ PORT_EARLY_VIEWS := $(BUILD_DIR)/wlp_port_views
 PORT_FINAL_VIEWS := $(BUILD_DIR)/wlp_port/views
 
 # Write the placed partition's views in the partition's flow settings, with their own work folder
-views = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+views = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/wlp_port/config.mk \
 	WORK_HOME=$(PORT_EARLY_VIEWS)/work \
 	NUM_CORES=$(NUM_CORES) \
