@@ -4,7 +4,7 @@ Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work
 
 **The design is not signed off.** The partition has a routed database and GDS and passed its whole sign-off run (SIGNOFF PASS, run port-signoff-3). The top is routed on the routed partition's views and has its GDS (run top-route-3), with 1,155 router violations left after the four passes that the flow now allows, and its first whole sign-off run in both modes at every corner says SIGNOFF FAIL (run top-signoff-1): 20 checks pass, and routing, LVS shorts, DRC, slack, clock skew and slew, port buffers and IR drop fail. Every miss is listed in `signoff/pending` and below.
 
-**RTL freeze.** The RTL is frozen at commit 4089e6c, the last commit that changed `rtl/`. From here on a change to `rtl/` needs a reason from a report, a review or a failing test. Run top-route-3 gives the reason for the next one: the launch and skid clock gates in `wlp_launcher` take `launch_ready` into their enables in the cycle that it arrives, which no layout can time (see the open items). The batch hold gap below is a budget between the levels and needs no RTL change.
+**RTL freeze.** The RTL is frozen at commit 54d8656, the last commit that changed `rtl/`. That change gives the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The batch hold gap below is a budget between the levels and needs no RTL change. The layout figures below come from the RTL before that change (run top-route-3) until run top-signoff-2 replaces them.
 
 ![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
 
@@ -63,7 +63,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 - `make signoff` has not been run from a clean checkout, which would take longer than a session (the top's route alone about two hours). Its steps were run one by one on the build folder, as the run records say.
 - Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap to sign-off, which reports -122.1 ps on 2,290 endpoints, while flat timing across both levels finds 10 hold misses at SS (run top-signoff-1). Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
 - The top's utilization is 40.3% on its routed layout (35.6% planned at the floorplan), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
-- Setup at the top: the launch and skid clock gates take `launch_ready` into their enables in the cycle that it arrives. The port leaves 330 ps inside, counted from the registers' mean arrival; each gate sits at the root of over 500 registers and is clocked about 230 ps ahead of that mean, and its setup time is 72 to 87 ps at SS, so the enable misses even with no logic before it (-137.4 ps after the tree, -224.8 ps at global route, run top-route-3). The fix is in the RTL: an enable that reaches the launch and skid registers as a load enable, as the plan's budget for `launch_ready` (330 ps for a fan-out of about 1,060) assumes, or a clock-gate enable computed one cycle earlier.
+- Setup at the top (run top-route-3): the launch and skid clock gates took `launch_ready` into their enables in the cycle that it arrives. The port leaves 330 ps inside, counted from the registers' mean arrival; each gate sat at the root of over 500 registers and was clocked about 230 ps ahead of that mean, with 72 to 87 ps of setup at SS, so the enable missed even with no logic before it (-137.4 ps after the tree, -224.8 ps at global route). Commit 54d8656 replaces both gates with load enables, as the plan's budget for `launch_ready` (330 ps for a fan-out of about 1,060) assumes; run top-signoff-2 measures it.
 - The partition's utilization (53.7% routed) meets the own check's two-point window with half a point to spare.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
