@@ -73,6 +73,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
 export SCAN_CHAIN_FIRST = 32
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk cfg_clk
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl

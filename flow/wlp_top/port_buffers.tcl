@@ -5,7 +5,9 @@
 # chains were stitched, so four scan_out ports came straight off a scan flop's output net (run
 # top-signoff-1). Each such port gets a buffer here, before the repair of the placed design, and
 # test_mode and scan_clk leave case analysis for that repair, so that it buffers their fan-out.
-# The next stage reads the constraints again with the case analysis in place.
+# The clock root muxes and their select inverters, which load both ports, are released for that
+# repair and kept again after it. The next stage reads the constraints again with the case analysis
+# in place.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,4 +79,5 @@ foreach name $ports {
 }
 puts "port_buffers: $added port buffers added"
 
+unset_dont_touch [get_cells {*.root_mux *.select_inverter}]
 unset_case_analysis [get_ports {test_mode scan_clk}]
