@@ -39,12 +39,23 @@ driver = "BUFx4_ASAP7_75t_R"
 
 # Port budgets of the partition: 45% outside on the record-batch side, 60% in the top on the beat side
 [[timing.port]]
-name = "batch*"
+name = "batch_ready"
 modes = ["func"]
-input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+against = "mean"
+
+# The batch inputs count from the se_clk pin, because the top times them from its se_clk edge and
+# has no se_clk register behind it. Counted from the mean, they missed hold at the top by the
+# partition's se_clk insertion.
+[[timing.port]]
+name = "batch*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"

@@ -10,6 +10,10 @@ source $::env(TIMING_SDC_FILE)
 set ::scan_group_by_leaf 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Free the kit's hold buffers for this repair only. The platform bars every *xp* cell, and with
+# BUFx2 alone the batch inputs, which count from the se_clk pin, hit the buffer limit at 4,292.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper

@@ -36,11 +36,14 @@ source /opt/signoff/sdc.tcl
 # Allow 45% of the se_clk period outside the record-batch port
 set se_outside [at_mean_arrival se_clk]
 set batch_delay [expr {0.45 * $se_period}]
-set batch_inputs [get_ports {batch_valid batch_node_id* batch_lane_mask* batch_index*}]
-set_input_delay {*}$se_outside -max $batch_delay $batch_inputs
-set_input_delay {*}$se_outside -min 0 $batch_inputs
 set_output_delay {*}$se_outside -max $batch_delay [get_ports batch_ready]
 set_output_delay {*}$se_outside -min 0 [get_ports batch_ready]
+
+# Count the batch inputs from the se_clk edge at the pin, as the top does. The top has no se_clk
+# register to take a mean arrival from, so hold must be met here against this partition's insertion.
+set batch_inputs [get_ports {batch_valid batch_node_id* batch_lane_mask* batch_index*}]
+set_input_delay -clock se_clk -max $batch_delay $batch_inputs
+set_input_delay -clock se_clk -min 0 $batch_inputs
 
 # Allow 60% of the core_clk period in the top for the beat port, the settings and the delayed core reset
 set core_outside [at_mean_arrival core_clk]
