@@ -149,3 +149,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 1155 (router), 14 deck rules on 157 of 782 windows
      - 5114.5
      - ``top_signoff_1.rst``
+   * - port-hold-1
+     - wlp_port
+     - 110e771
+     - batch inputs counted from the pin, to GDS, whole sign-off run; FAIL on record only
+     - +6.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3694.3
+     - ``port_hold_1.rst``
