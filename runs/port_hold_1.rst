@@ -25,3 +25,7 @@ Top batch pins, setup at SS   +456.5 ps           +26.0 ps
 ============================= =================== ===================
 
 The worst partition setup path is now ``batch_index[127]`` to ``u_batch_in.write_data[127]`` (7 ps at SS): the inputs' 360 ps outside now count from the pin, and the delay cells that FF hold needs are 2.3 times slower at SS. The abstract's pins are unchanged; its obstruction on M1 to M5 now starts 0.24 um nearer the partition's west edge, where the new wiring to the delay cells runs, and 11 nets of the routed top had wires in that strip. The top was not signed off with these views, and flat timing and shift mode were not run. Misses at the partition pins that this change does not touch: the core ``scan_in[2]`` and ``[3]`` hold (to -97.6 ps at FF) and four ``core_clk`` pins at FF.
+
+A second whole run of the same database with ``--record`` (``signoff run signoff/wlp_port.toml -j 4 --record``, commit 8eec74d) wrote these figures to runs/signoff.csv and passed::
+
+    SIGNOFF PASS wlp_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
