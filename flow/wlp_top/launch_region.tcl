@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Span the band east of the SRAM block, less a column at the die edge for the launch port buffers.
-# The launch and skid registers and their clock gates must stay there, because launch_ready reaches
+# The launch and skid registers and their load-enable muxes must stay there, because launch_ready reaches
 # their enables through 330 ps and the launch register reaches its pins through 330 ps too.
 set block_east 0
 set band_bottom ""
@@ -32,12 +32,33 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$block_east + $halo}] $band_bottom \
   [expr {[[$block getDieArea] xMax] - $port_column}] $band_top
 
-# Put the launch and skid registers and their clock gates in it
+# Put the launch and skid registers in it
 set group [odb::dbGroup_create $region launch]
 set members 0
+set registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_launcher\.(launch_|skid_|u_launch_gate|u_skid_gate)} [$inst getName]]} {
+  if {[regexp {^u_launcher\.(launch_|skid_)} [$inst getName]]} {
     $group addInst $inst
+    lappend registers $inst
+    incr members
+  }
+}
+
+# Add the load-enable mux in front of each register. Left out, the placer put the muxes by the SRAM
+# read data, about 40 um west of their registers, and each register's output and input ran that far
+# and back across the band's east end, where global routing then overflowed (run top-signoff-2).
+foreach inst $registers {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set mux [$driver getInst]
+  if {![[$mux getMaster] isBlock] && [$mux getGroup] eq "NULL"} {
+    $group addInst $mux
     incr members
   }
 }
