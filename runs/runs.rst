@@ -160,3 +160,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 3694.3
      - ``port_hold_1.rst``
+   * - top-signoff-2
+     - both
+     - 527271f
+     - make signoff from a clean checkout: partition SIGNOFF PASS; top stopped in global route with overflow
+     - -98.9
+     - -89322
+     - +10.0
+     - not cleared
+     - -
+     - -
+     - ``top_signoff_2.rst``
