@@ -2,9 +2,9 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** The partition has a routed database and GDS and passed its whole sign-off run (SIGNOFF PASS, run port-signoff-3). The top is routed on the routed partition's views and has its GDS (run top-route-3), with 1,155 router violations left after the four passes that the flow now allows, and its first whole sign-off run in both modes at every corner says SIGNOFF FAIL (run top-signoff-1): 20 checks pass, and routing, LVS shorts, DRC, slack, clock skew and slew, port buffers and IR drop fail. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, run port-hold-1, with its batch inputs counted from the `se_clk` pin). The top's latest routed database and GDS (run top-route-3) and its first whole sign-off run in both modes at every corner (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) come from the RTL and flow before the changes listed under open items. `make signoff` from a clean checkout (run top-signoff-2) signed the partition off and stopped in the top's global route, whose overflow the flow now avoids. Every miss is listed in `signoff/pending` and below.
 
-**RTL freeze.** The RTL is frozen at commit 54d8656, the last commit that changed `rtl/`. That change gives the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The batch hold gap below is a budget between the levels and needs no RTL change. The layout figures below come from the RTL before that change (run top-route-3) until run top-signoff-2 replaces them.
+**RTL freeze.** The RTL is frozen at commit 54d8656, the last commit that changed `rtl/`. That change gives the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The top's layout figures below come from the RTL before that change (run top-route-3).
 
 ![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
 
@@ -16,20 +16,20 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +38.6 ps routed, both modes, all corners | -173.9 ps routed (90 endpoints, led by clock-gate enables); outputs -101.9 ps | port-signoff-3, top-signoff-1 |
-| hold slack, SS and FF | 0 ps | +7.6 ps | -135.4 ps (`launch_ready` to the skid register, shift mode); batch inputs -122.1 ps at the partition pins (2,290 endpoints); flat across both levels -93.7 ps at SS (10 endpoints), -88.2 ps at FF (94) | port-signoff-3, top-signoff-1 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -173.9 ps routed (90 endpoints, led by clock-gate enables); outputs -101.9 ps | port-hold-1, top-signoff-1 |
+| hold slack, SS and FF | 0 ps | +4.9 ps | -135.4 ps (`launch_ready` to the skid register, shift mode); batch inputs -122.1 ps at the partition pins (2,290 endpoints); flat across both levels -93.7 ps at SS (10 endpoints), -88.2 ps at FF (94) | port-hold-1, top-signoff-1 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
-| utilization | 52% (own check: within 2 points) | 53.7% | 40.3% routed, with 60 rows kept for wiring past the SRAMs | port-signoff-3, top-signoff-1 |
+| utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 40.3% routed, with 60 rows kept for wiring past the SRAMs | port-hold-1, top-signoff-1 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-1 |
 | scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived (routed top) | top-signoff-1, own check |
-| SLVT share | at most 32% | 17.1% | 10.0% routed | port-signoff-2, top-signoff-1, own check |
-| skew per domain | at most 100 ps | 19.8 ps | not measured: the own clock-tree check stops on the top; sign-off's port skew is 161.8 ps at the launch registers (limit 47) | port-signoff-3, top-signoff-1 |
+| SLVT share | at most 32% | 17.2% | 10.0% routed | port-hold-1, top-signoff-1, own check |
+| skew per domain | at most 100 ps | 19.8 ps | 363.3 ps at SS at the launcher's read-gated registers (own check on the routed top of top-route-3); sign-off's port skew is 161.8 ps at the launch registers (limit 47) | port-signoff-3, top-signoff-1, own check |
 | core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 497.8 ps register mean after the tree, partitions' registers about 440 to 522 ps | top-route-3 |
-| hold buffers | under 8% of cell area | 3.07% | 4.65% routed | port-signoff-2, top-signoff-1, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 4.50% VDD in the north port strip; 4.69% summed | port-signoff-3, top-signoff-1 |
+| hold buffers | under 8% of cell area | 4.36% | 4.65% routed | port-hold-1, top-signoff-1, own check |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 4.50% VDD in the north port strip; 4.69% summed | port-hold-1, top-signoff-1 |
 | DRC and LVS | clean | clean | 1,155 router violations; 14 deck rules fail on 157 of 782 windows; LVS 60 shorts | port-signoff-3, top-signoff-1 |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 26 checks | SIGNOFF FAIL: 20 checks pass, 9 fail (structure and crossings pass since), deck run apart | port-signoff-3, top-signoff-1 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 26 checks | SIGNOFF FAIL: 20 checks pass, 9 fail (structure and crossings pass since), deck run apart | port-hold-1, top-signoff-1 |
 
 ## Using the repository
 
@@ -56,14 +56,13 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top's detailed routing does not end clean. Over half of its violations lay in the ready queue, packed to 67% in a 20 um tile at the platform's placement density (run top-route-2); spread to a density of 0.45 (54% in the densest tile) it had 1,155 after four passes (run top-route-3), 790 of them in two tiles where the queue's entry clock gates have a BUFx8 beside every three flops. `DETAILED_ROUTE_END_ITERATION` stops it after four passes so that the routed database reaches sign-off; the DRC and LVS misses sit at these violations.
-- `test_mode` is unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits have no port buffer, since the flow leaves ports under case analysis alone; `scan_clk` then reaches the partitions late, and flat timing in shift mode misses hold by up to 280 ps (run top-signoff-1).
-- Static IR drop at the top is 4.50% on VDD in the north port strip, against its 1.9% share: the strip's rails reach the M7 supply pins only through the straps over the partitions (run top-signoff-1).
-- The own clock-tree check stops on the top, since the partition's latency file has no `scan_clk`; skew and insertion through the partitions are not measured by it (run top-signoff-1).
-- `make signoff` has not been run from a clean checkout, which would take longer than a session (the top's route alone about two hours). Its steps were run one by one on the build folder, as the run records say.
-- Batch hold between the levels: each partition clocks its batch registers about 210 ps after `se_clk` reaches its pin, and its own budget counts from that arrival, while the top has no se register and counts the batch inputs from the edge at its pins. The top's flow leaves this gap to sign-off, which reports -122.1 ps on 2,290 endpoints, while flat timing across both levels finds 10 hold misses at SS (run top-signoff-1). Closing it in the top took 4,811 buffers and still missed by 80 ps. The fix planned is a partition budget for batch hold that counts from the pin, repaired inside the partition with delay cells, and then a new partition build.
+- The top has not been routed and signed off on the current RTL, partition and flow. Run top-signoff-2 (`make signoff` from a clean checkout of commit 527271f) stopped in the top's global route: the launch and skid registers' load-enable muxes were placed by the SRAM read data, 40 um from their registers, and global routing overflowed over the east partitions. The flow now keeps each mux in the launch region with its register (commit 0c52c2e), which cut the overflow after five rounds from 19,768 to 2,190.
+- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch and skid registers are captured early, so on-chip variation takes about 64 ps before any logic. After the tree the path to the skid register's mux was -98.9 ps through eight cells (run top-signoff-2) and -51.7 ps with the muxes grouped. Synthesis builds each load enable as a gate in front of the mux select, and the repair does not remove that stage.
+- The top's detailed routing did not end clean in run top-route-3: 1,155 violations after four passes, 790 of them in two tiles where the ready queue's entry clock gates each had a root BUFx8 and two leaf BUFx8 beside their registers. The flow now takes out the root buffer below each entry gate (128 BUFx8, run top-signoff-2) and allows seven router passes; the DRC and LVS misses of run top-signoff-1 sit at the old violations.
+- Ports under case analysis: in run top-signoff-1 `test_mode` was unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits had no port buffer, and flat timing in shift mode missed hold by up to 280 ps. The flow now buffers them (run top-signoff-2: 7 port buffers, then 44 repair buffers on 20 nets); not yet signed off.
+- Static IR drop at the top was 4.50% on VDD in the north port strip (run top-signoff-1), whose VDD rails reached the M7 supply pins through a 32 nm sliver of M6. An M6 VDD strap now runs along that strip; not yet measured.
+- The own clock-tree check now runs on the top (it stopped on a partition pin that no clock reaches). On the routed top of run top-route-3 it reports core_clk skew of 363.3 ps and insertion of 874.9 ps at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them. The flow now moves that gate to its registers before the tree.
+- Batch hold between the levels: the partition now counts its batch inputs from the `se_clk` pin, as the top does, and holds them with the kit's delay cells (run port-hold-1). On the routed top of run top-route-3 that clears all 2,280 batch pins (+105.3 ps at SS, +29.1 ps at FF, hierarchical timing in a session of its own); the top has not been signed off with it. The partition's setup margin on those inputs is now 6.8 ps at SS, and its utilization 54.4%, over the own check's 54% bound.
 - The top's utilization is 40.3% on its routed layout (35.6% planned at the floorplan), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
-- Setup at the top (run top-route-3): the launch and skid clock gates took `launch_ready` into their enables in the cycle that it arrives. The port leaves 330 ps inside, counted from the registers' mean arrival; each gate sat at the root of over 500 registers and was clocked about 230 ps ahead of that mean, with 72 to 87 ps of setup at SS, so the enable missed even with no logic before it (-137.4 ps after the tree, -224.8 ps at global route). Commit 54d8656 replaces both gates with load enables, as the plan's budget for `launch_ready` (330 ps for a fan-out of about 1,060) assumes; run top-signoff-2 measures it.
-- The partition's utilization (53.7% routed) meets the own check's two-point window with half a point to spare.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
