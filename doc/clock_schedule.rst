@@ -9,7 +9,7 @@ Trees
 =============== =================================================================================================
 Clock           Tree
 =============== =================================================================================================
-``core_clk``    One tree from the west edge through the root mux ``u_core_clock_mux``. Its sinks are the top's registers, 164 clock gates (16 of them drive the SRAM clock pins) and the eight partitions' ``core_clk`` pins. Inside each partition the partition's own tree continues to its registers.
+``core_clk``    One tree from the west edge through the root mux ``u_core_clock_mux``. Its sinks are the top's registers, 162 clock gates (16 of them drive the SRAM clock pins) and the eight partitions' ``core_clk`` pins. Inside each partition the partition's own tree continues to its registers.
 ``cfg_clk``     One tree through ``u_cfg_clock_mux`` to the 103 AXI register flip-flops, delayed at its root so that its registers meet the mean arrival of ``core_clk``.
 ``se_clk[i]``   No tree at the top. Each bit goes straight to partition ``i``, whose own tree drives its se registers.
 ``scan_clk``    Shift mode only. The root muxes put it on the trees of ``core_clk`` and ``cfg_clk``, and on each partition's se tree.
@@ -33,18 +33,18 @@ Partition ``core_clk`` pins (8)              early        Early by the partition
 Built trees
 -----------
 
-After the clock tree of the top with the spread placement (run top-route-3, stage 4_1_cts), before routing:
+After the clock tree of the top on the current RTL, partition views and flow (run top-route-4, stage 4_1_cts), before routing. The ready queue's 128 entry gates drive their two leaf buffers without a root buffer, and the launcher's read gate stands at the median of its 57 registers:
 
 ================================== ================= ================= =====================================================
 Figure                             SS                FF                Note
 ================================== ================= ================= =====================================================
-``core_clk`` register mean         497.8 ps          285.4 ps          6,556 top registers, 47 delay buffers
-``cfg_clk`` register mean          520.1 ps          267.8 ps          12 root buffers added
-Partition ``core_clk`` pins        313.4 to 360.3 ps 182.5 to 208.4 ps with the partition's 127 to 162 ps, about 440 to 522 ps
-SRAM clock pins                    481.8 to 498.7 ps 246.1 to 253.5 ps estimates
+``core_clk`` register mean         524.2 ps          301.6 ps          6,556 top registers
+``cfg_clk`` register mean          530.9 ps          279.0 ps          13 root buffers added
+Partition ``core_clk`` pins        350.8 to 376.3 ps 208.1 to 227.1 ps before the partition's own insertion
+SRAM clock pins                    497.6 to 511.3 ps 264.8 to 277.3 ps estimates
 ================================== ================= ================= =====================================================
 
-The routed top's sign-off run (run top-signoff-1) measured a port skew of 161.8 ps at SS for ``core_clk``: the launch registers, which hang below the launch clock gate, are clocked at 697.4 ps against a mean of 535.6 ps. That is not a scheduled offset; it is a miss, listed with the launch gate's setup miss. The tree of run top-route-1 (widened band, platform placement density) had a register mean of 543.0 ps at SS.
+The tree of the spread placement on the earlier RTL (run top-route-3) had a register mean of 497.8 ps at SS and 285.4 ps at FF, its SRAM clock pins at 481.8 to 498.7 ps, and its partition pins at 313.4 to 360.3 ps. The routed top of that run measured a port skew of 161.8 ps at SS for ``core_clk`` (run top-signoff-1): the launch registers, which then hung below the launch clock gate, were clocked at 697.4 ps against a mean of 535.6 ps. Since commit 54d8656 those registers have load enables and hang on the tree like any other register. The own clock-tree check on that routed top reports 363.3 ps of skew at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them; the flow now moves that gate before the tree.
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 
