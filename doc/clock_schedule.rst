@@ -25,9 +25,9 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -31.5 to -7.1 ps against the registers.
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -26.6 to -12.9 ps against the registers (run top-route-4).
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register.
-``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +17.4 ps, since each buffer adds about 30 ps.
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +6.7 ps with 13 buffers (run top-route-4).
 ============================================ ============ ========================================================================================================
 
 Built trees
