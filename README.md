@@ -8,7 +8,7 @@ Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work
 
 ![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
 
-The routed top (run top-route-3, with its router's violations). The top after its tree in run top-route-4 (current RTL and flow, launch and skid registers with their muxes at the east end) is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The partition's own picture is `runs/pictures/wlp_port.png`.
+The routed top (run top-route-3, with its router's violations). The top after its tree in run top-route-4 (current RTL and flow, launch and skid registers with their muxes at the east end) is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The routed partition of run port-hold-1 is `runs/pictures/wlp_port.png`.
 
 ## Targets and results
 
