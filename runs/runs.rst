@@ -171,3 +171,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_signoff_2.rst``
+   * - top-route-4
+     - wlp_top
+     - 0c52c2e
+     - clock tree and repair; global route not cleared in 30 rounds
+     - -106.9
+     - -96998
+     - +10.0
+     - not cleared
+     - -
+     - -
+     - ``top_route_4.rst``
