@@ -56,8 +56,8 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top has not been routed and signed off on the current RTL, partition and flow. Run top-signoff-2 (`make signoff` from a clean checkout of commit 527271f) stopped in the top's global route: the launch and skid registers' load-enable muxes were placed by the SRAM read data, 40 um from their registers, and global routing overflowed over the east partitions. The flow now keeps each mux in the launch region with its register (commit 0c52c2e), which cut the overflow after five rounds from 19,768 to 2,190.
-- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch and skid registers are captured early, so on-chip variation takes about 64 ps before any logic. After the tree the path to the skid register's mux was -98.9 ps through eight cells (run top-signoff-2) and -51.7 ps with the muxes grouped. Synthesis builds each load enable as a gate in front of the mux select, and the repair does not remove that stage.
+- The top has not been routed and signed off on the current RTL, partition and flow. Run top-signoff-2 (`make signoff` from a clean checkout of commit 527271f) stopped in the top's global route: the launch and skid registers' load-enable muxes were placed by the SRAM read data, 40 um from their registers, and global routing overflowed over the east partitions. The flow now keeps each mux in the launch region with its register (commit 0c52c2e), which cut the overflow after five rounds from 19,768 to 2,190, against 950 for the layout of run top-route-3. Built so on the current partition (run top-route-4), the top's global route still did not clear in 30 rounds: the overflow left lies at the launch region's west edge, where the SRAMs' read data run east and the east partitions' beat outputs run west, and beside the SRAM block.
+- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch and skid registers are captured early, so on-chip variation takes about 64 ps before any logic. After the tree the path to the skid register's mux was -98.9 ps through eight cells (run top-signoff-2), -51.7 ps with the muxes grouped on a trial placement, and -106.9 ps in run top-route-4, where the wire from the `launch_ready` pin to its input buffer alone took 67 ps. Synthesis builds each load enable as a gate in front of a two-cell mux, and the repair does not remove those stages.
 - The top's detailed routing did not end clean in run top-route-3: 1,155 violations after four passes, 790 of them in two tiles where the ready queue's entry clock gates each had a root BUFx8 and two leaf BUFx8 beside their registers. The flow now takes out the root buffer below each entry gate (128 BUFx8, run top-signoff-2) and allows seven router passes; the DRC and LVS misses of run top-signoff-1 sit at the old violations.
 - Ports under case analysis: in run top-signoff-1 `test_mode` was unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits had no port buffer, and flat timing in shift mode missed hold by up to 280 ps. The flow now buffers them (run top-signoff-2: 7 port buffers, then 44 repair buffers on 20 nets); not yet signed off.
 - Static IR drop at the top was 4.50% on VDD in the north port strip (run top-signoff-1), whose VDD rails reached the M7 supply pins through a 32 nm sliver of M6. An M6 VDD strap now runs along that strip; not yet measured.
