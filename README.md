@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, run port-hold-1, with its batch inputs counted from the `se_clk` pin). The top's latest routed database and GDS (run top-route-3) and its first whole sign-off run in both modes at every corner (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) come from the RTL and flow before the changes listed under open items. `make signoff` from a clean checkout (run top-signoff-2) signed the partition off and stopped in the top's global route, whose overflow the flow now avoids. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, run port-hold-1, with its batch inputs counted from the `se_clk` pin). The top's latest routed database and GDS (run top-route-3) and its first whole sign-off run in both modes at every corner (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) come from the RTL and flow before the changes listed under open items. `make signoff` from a clean checkout (run top-signoff-2) signed the partition off and stopped in the top's global route, which overflowed; the flow change that followed cut that overflow ninefold, but the top's global route on the current partition (run top-route-4) has still not cleared. Every miss is listed in `signoff/pending` and below.
 
 **RTL freeze.** The RTL is frozen at commit 54d8656, the last commit that changed `rtl/`. That change gives the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The top's layout figures below come from the RTL before that change (run top-route-3).
 
