@@ -44,24 +44,85 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the load-enable mux in front of each register. Left out, the placer put the muxes by the SRAM
-# read data, about 40 um west of their registers, and each register's output and input ran that far
-# and back across the band's east end, where global routing then overflowed (run top-signoff-2).
-foreach inst $registers {
-  set data [$inst findITerm D]
-  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
-    continue
+# Add the logic in front of the registers: every combinational cell whose loads all lie in the
+# group, walked back from the registers' D and enable pins until a register, a macro, a port or a
+# cell that also feeds logic elsewhere. Left out, the load-enable muxes went about 40 um west of
+# their registers, and each register's output and input ran that far and back across the band's
+# east end, where global routing then overflowed (run top-signoff-2). With the muxes alone in the
+# group, the cells in front of them stayed west of the last SRAM and split each read-data bit there
+# into its skid and launch branches, so that about 1,475 nets crossed that SRAM's column, where
+# only M6 runs east and west, and global routing kept 4,216 overflows after five rounds (run
+# top-route-4). With the whole cone inside, each read-data bit crosses once.
+proc launch_cone_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal]} {
+        lappend drivers [$source getInst]
+      }
+    }
   }
-  set driver [[$data getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set mux [$driver getInst]
-  if {![[$mux getMaster] isBlock] && [$mux getGroup] eq "NULL"} {
-    $group addInst $mux
-    incr members
-  }
+  return $drivers
 }
+
+proc launch_cone_member {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        if {[[$load getInst] getGroup] eq "NULL"} {
+          return 0
+        }
+        incr loads
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+set candidates {}
+foreach inst $registers {
+  lappend candidates {*}[launch_cone_drivers $inst]
+}
+set cone 0
+while {[llength $candidates] > 0} {
+  set next {}
+  set added 0
+  foreach inst [lsort -unique $candidates] {
+    if {[launch_cone_member $inst]} {
+      $group addInst $inst
+      incr members
+      incr cone
+      incr added
+      lappend next {*}[launch_cone_drivers $inst]
+    } elseif {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      lappend next $inst
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  set candidates $next
+}
+puts "Launch region: $cone cells of logic in front of the registers"
 puts [format "Launch region: %d instances in x %.3f to %.3f um, y %.3f to %.3f um" $members \
   [expr {($block_east + $halo) / double($dbu)}] [expr {([[$block getDieArea] xMax] - $port_column) / double($dbu)}] \
   [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
