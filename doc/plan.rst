@@ -36,7 +36,7 @@ C       ``wlp_context``,        The write loop and every context change. The con
 \       ``wlp_slot_pool``       Free list of the 128 wave slots as a bitmap with a free count and a registered next-free slot. At most one slot is taken per cycle.
 \       ``wlp_launch_buffer``   Eight ``wlp_bank_ram`` wrappers around ``fakeregfile_128x64``. Bank ``b`` holds wave positions ``4b`` to ``4b+3`` of every slot, at the slot's address.
 D       ``wlp_ready_queue``     FIFO of waves ready to launch (slot, node, count) in push order, 128 entries, so it never fills.
-E       ``wlp_launcher``        Pops a wave, reads its slot from all eight banks, loads the launch register (or the skid register while ``launch_ready`` is low), zeroes lanes at and above the count, and returns the slot to the pool once the data is captured.
+E       ``wlp_launcher``        Pops a wave, reads its slot from all eight banks, loads the launch register (or keeps the data in the skid register, which follows the read data while it is empty, while ``launch_ready`` is low), zeroes lanes at and above the count, and returns the slot to the pool once the data is captured.
 \       ``wlp_timeout``         Per-context age in core cycles. Requests a flush of a partial wave whose age passes TIMEOUT, which stage C carries out in a cycle that queues no other wave, never on a context whose beat is in B or C.
 \       ``wlp_axi_regs``        AXI4-Lite slave on ``cfg_clk`` with the registers of the interface.
 ======= ======================= =====================================================================================

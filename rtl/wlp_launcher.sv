@@ -115,14 +115,17 @@ module wlp_launcher
     end
   end
 
-  // Load the skid register while the launch register is held
+  // Hold the read data in the skid register while the launch register is held
   always_ff @(posedge clk) begin
     if (!rst_n) skid_valid <= 1'b0;
     else if (launch_ready) skid_valid <= 1'b0;
     else if (read_pending & launch_valid) skid_valid <= 1'b1;
   end
 
-  assign skid_load = ~launch_ready & ~skid_valid & launch_valid;
+  // The skid register follows the read data while it is empty and holds it once skid_valid is set,
+  // which happens in the cycle that it loads. Its content counts only while skid_valid is set, so
+  // launch_ready needs no part in its enable, and feeds only the launch register's.
+  assign skid_load = ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (skid_load) begin
@@ -133,7 +136,7 @@ module wlp_launcher
     end
   end
 
-  // Detect a transfer from the toggle bit, so that launch_ready feeds nothing but the launch and skid enables
+  // Detect a transfer from the toggle bit, so that launch_ready feeds nothing but the launch enable and the skid flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_valid <= 1'b0;
