@@ -1,6 +1,9 @@
 # Sign-off of every level
 
-SIGNOFF_THREADS ?= 8
+# The partition's run goes beside the top's layout, so it takes fewer threads than the top's run,
+# which has the machine to itself
+SIGNOFF_THREADS ?= 14
+PORT_SIGNOFF_THREADS ?= 4
 SIGNOFF_LOG := build/signoff/verdicts.txt
 
 # Run one step, keep going on a failure and note its verdict: name, command
@@ -28,7 +31,7 @@ signoff:
 # The partition's whole run goes beside the top's layout, which needs only the partition's views.
 # The top's run comes after it, since its levels check reads the partition's verdict.
 signoff-port: | $(PORT_RESULTS)/6_final.odb
-	$(call verdict,signoff wlp_port,signoff run signoff/wlp_port.toml -j $(SIGNOFF_THREADS) --out build/signoff/wlp_port)
+	$(call verdict,signoff wlp_port,signoff run signoff/wlp_port.toml -j $(PORT_SIGNOFF_THREADS) --out build/signoff/wlp_port)
 
 signoff-top: | $(TOP_RESULTS)/6_final.odb
 	$(call verdict,signoff wlp_top,signoff run signoff/wlp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/wlp_top)

@@ -79,5 +79,25 @@ foreach name $ports {
 }
 puts "port_buffers: $added port buffers added"
 
+# launch_ready has 330 ps inside the top to reach the launch register's enables. Global placement
+# pulls its port buffer towards those enables, which left the port's 10 fF of wire to the driver
+# outside: 42 to 67 ps at SS before the buffer (run top-route-4 and the trial after it). The buffer
+# goes back to the pin, so that it drives that wire.
+set bterm [$block findBTerm launch_ready]
+if {$bterm eq "NULL"} {
+  utl::error FLW 908 "port_buffers: no port launch_ready"
+}
+if {![port_buffered $bterm]} {
+  utl::error FLW 909 "port_buffers: launch_ready has no port buffer"
+}
+set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+set master [$inst getMaster]
+set core [$block getCoreArea]
+lassign [port_location $bterm] x y
+set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+$inst setLocation $x $y
+puts "port_buffers: [$inst getName] moved to the launch_ready pin"
+
 unset_dont_touch [get_cells {*.root_mux *.select_inverter}]
 unset_case_analysis [get_ports {test_mode scan_clk}]

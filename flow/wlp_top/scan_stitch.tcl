@@ -191,6 +191,13 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
+# Hops longer than this get a buffer of their own
+set hop_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$hop_master eq "NULL"} {
+  utl::error FLW 826 "no BUFx2_ASAP7_75t_R for the scan hop buffers"
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 foreach position [lsort -integer [dict keys $chains]] {
   set order [dict get $chains $position]
@@ -202,18 +209,35 @@ foreach position [lsort -integer [dict keys $chains]] {
     set shift_net [[$buffer findITerm Y] getNet]
   }
 
-  # Link each flop's SI to the QN before it
+  # Link each flop's SI to the QN before it. Where the next flop lies far away, a buffer beside the
+  # flop drives the hop, so that the flop's functional output does not carry that wire: one launch
+  # register's output carried 130 um of wire to the next flop's SI and missed its 330 ps to the
+  # launch port by 36 ps after the tree (trial after run top-route-4).
   set length 0
   set leaf_changes 0
+  set hop_buffers 0
   set previous ""
   foreach inst $order {
+    if {$previous ne ""} {
+      lassign [$previous getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $hop_limit} {
+        set name "scan_hop_${index}_$hop_buffers"
+        set buffer [odb::dbInst_create $block $hop_master $name]
+        set hop_net [odb::dbNet_create $block ${name}_net]
+        $buffer setLocation $x0 $y0
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $shift_net
+        [$buffer findITerm Y] connect $hop_net
+        set shift_net $hop_net
+        incr hop_buffers
+      }
+    }
     set shift_in [$inst findITerm SI]
     $shift_in disconnect
     $shift_in connect $shift_net
     set shift_net [[$inst findITerm QN] getNet]
     if {$previous ne ""} {
-      lassign [$previous getLocation] x0 y0
-      lassign [$inst getLocation] x1 y1
       incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
         incr leaf_changes
@@ -245,9 +269,9 @@ foreach position [lsort -integer [dict keys $chains]] {
   }
 
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "Scan chain %d: %s, %d flops, %.0f um between flops, %d changes of clock net, ends on %s" \
+  puts [format "Scan chain %d: %s, %d flops, %.0f um between flops, %d changes of clock net, %d hop buffers, ends on %s" \
     $index [lindex $chain_clocks $position] [llength $order] [expr {double($length) / $dbu}] $leaf_changes \
-    [[lindex $order end] getName]]
+    $hop_buffers [[lindex $order end] getName]]
 }
 
 # Put the placer's port buffers on the supply nets
