@@ -65,8 +65,10 @@ for {set port 0} {$port < 8} {incr port} {
 
 # Each partition clocks its batch registers about 210 ps after se_clk reaches its pin, while these
 # inputs count from the se_clk edge at the top's pins, which have no register behind them. The
-# flow leaves that hold gap to sign-off, which reports it, because closing it here took about
-# 4,800 buffers and still missed by 80 ps.
+# partition holds its batch inputs itself, counted from its se_clk pin (run port-hold-1: +105.3 ps
+# at SS and +29.1 ps at FF at the partition pins of a routed top), so the top's flow does not
+# repair that hold; closing it at the top took about 4,800 buffers and still missed by 80 ps.
+# Sign-off reads these constraints without the exception and times that hold in full.
 if {[info exists ::env(DEFER_BATCH_HOLD)] && $::env(DEFER_BATCH_HOLD)} {
   set_false_path -hold -from [get_ports {batch*_valid batch*_node_id* batch*_lane_mask* batch*_index*}]
 }
