@@ -191,6 +191,29 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
+# Take out the hop buffers of an earlier stitch, joining their loads back to their inputs, since the
+# chains are stitched again after the tree
+set removed_hops 0
+foreach inst [$block getInsts] {
+  if {![string match scan_hop_* [$inst getName]]} {
+    continue
+  }
+  set source_net [[$inst findITerm A] getNet]
+  set hop_net [[$inst findITerm Y] getNet]
+  foreach iterm [$hop_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $source_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $hop_net
+  incr removed_hops
+}
+if {$removed_hops} {
+  puts "Scan hops: $removed_hops hop buffers of the earlier stitch taken out"
+}
+
 # Hops longer than this get a buffer of their own
 set hop_limit [expr {30 * [$block getDbUnitsPerMicron]}]
 set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
