@@ -182,3 +182,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_route_4.rst``
+   * - top-cts-2
+     - wlp_top
+     - 624f2a9
+     - clock tree and repair; five-round global route, 31 overflows
+     - -40.4
+     - -7810
+     - +9.7
+     - 31 after five rounds
+     - -
+     - -
+     - ``top_cts_2.rst``
