@@ -10,13 +10,24 @@ unset_dont_touch [get_cells {*.root_mux}]
 # Move each SRAM clock gate beside the clock pin that it drives. Placement puts a gate near the
 # logic of its enable, up to 100 um from its SRAM, and its weak output then reached the SRAM
 # 270 ps after the registers. The enable has most of a cycle, so the longer enable wire costs little.
+#
+# Each gate also becomes an ICGx5. The SRAM's clock pin takes 25 fF, which an ICGx1 drove in
+# 191.5 ps with 382 ps of slew at SS, so the tree clocked the gate that much ahead of the registers
+# to bring the pin to their mean, and the gate checked its enable at that early edge: the write
+# loop into bank 7's write gate missed setup by 40.4 ps (trial top-cts-2). An ICGx5 drives the pin
+# in 71.0 ps with 63 ps of slew.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+if {$sram_gate_master eq "NULL"} {
+  utl::error FLW 913 "cts_prepare: no ICGx5_ASAP7_75t_R in the libraries"
+}
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_launch_buffer\.g_bank\\?\[[0-9]+\\?\]\.u_bank\.u_(write|read)_gate\.icg$} [$inst getName]]} {
     continue
   }
+  $inst swapMaster $sram_gate_master
   set gated [[$inst findITerm GCLK] getNet]
   foreach iterm [$gated getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -37,7 +48,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "Clock gates: $moved SRAM clock gates moved beside their SRAM clock pins"
+puts "Clock gates: $moved SRAM clock gates moved beside their SRAM clock pins, as ICGx5"
 
 # Move the launcher's read clock gate to the middle of its registers. Placement put it by the logic
 # of its enable, up to 130 um from the registers it clocks, and those were clocked 280 ps after the
