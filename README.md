@@ -4,7 +4,7 @@ Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work
 
 **The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, run port-hold-1, with its batch inputs counted from the `se_clk` pin). The top's latest routed database and GDS (run top-route-3) and its first whole sign-off run in both modes at every corner (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) come from the RTL and flow before the changes listed under open items. `make signoff` from a clean checkout (run top-signoff-2) signed the partition off and stopped in the top's global route, which overflowed; the flow change that followed cut that overflow ninefold, but the top's global route on the current partition (run top-route-4) has still not cleared. Every miss is listed in `signoff/pending` and below.
 
-**RTL freeze.** The RTL is frozen at commit 54d8656, the last commit that changed `rtl/`. That change gives the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From here on a change to `rtl/` needs a reason from a report, a review or a failing test. The top's layout figures below come from the RTL before that change (run top-route-3).
+**RTL freeze.** The RTL was frozen at commit 54d8656, which gave the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From then on a change to `rtl/` needs a reason from a report, a review or a failing test. One change has come since, commit 1027c7e: the skid register follows the read data while it is empty, so that `launch_ready` no longer feeds its enable, after the skid registers' enable missed setup by 81 to 97 ps on the layouts after the tree (run top-cts-2). The top's bench, coverage and mutants and the four-state reset simulation passed on it.
 
 ![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
 
