@@ -193,3 +193,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_cts_2.rst``
+   * - top-signoff-3
+     - both
+     - cfde3b2
+     - partition: whole sign-off, SIGNOFF PASS; top: global route cleared, then stopped in its incremental route (GRT-0116)
+     - -22.1
+     - -1582
+     - +9.2
+     - 0 after ten extra rounds
+     - -
+     - -
+     - ``top_signoff_3.rst``
