@@ -198,7 +198,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - cfde3b2
      - partition: whole sign-off, SIGNOFF PASS; top: global route cleared, then stopped in its incremental route (GRT-0116)
      - -22.1
-     - -1582
+     - -1415
      - +9.2
      - 0 after ten extra rounds
      - -
