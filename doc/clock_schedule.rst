@@ -25,27 +25,29 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, which sits beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival. Built: -26.6 to -12.9 ps against the registers (run top-route-4).
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, an ICGx5 beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -38.7 to -11.1 ps against the registers (run top-signoff-4).
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register.
-``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +6.7 ps with 13 buffers (run top-route-4).
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +5.2 ps with 13 buffers (run top-signoff-4).
 ============================================ ============ ========================================================================================================
 
 Built trees
 -----------
 
-After the clock tree of the top on the current RTL, partition views and flow (run top-route-4, stage 4_1_cts), before routing. The ready queue's 128 entry gates drive their two leaf buffers without a root buffer, and the launcher's read gate stands at the median of its 57 registers:
+After the clock tree of the top in run top-signoff-4 (``make signoff`` at commit bfae0a8, stage 4_1_cts, after the repair), before routing. The ready queue's 128 entry gates drive their two leaf buffers without a root buffer, the launcher's read gate stands at the median of its 57 registers, and the 16 SRAM clock gates are ICGx5:
 
 ================================== ================= ================= =====================================================
 Figure                             SS                FF                Note
 ================================== ================= ================= =====================================================
-``core_clk`` register mean         524.2 ps          301.6 ps          6,556 top registers
-``cfg_clk`` register mean          530.9 ps          279.0 ps          13 root buffers added
-Partition ``core_clk`` pins        350.8 to 376.3 ps 208.1 to 227.1 ps before the partition's own insertion
-SRAM clock pins                    497.6 to 511.3 ps 264.8 to 277.3 ps estimates
+``core_clk`` register mean         514.3 ps          294.0 ps          6,556 top registers
+``cfg_clk`` register mean          519.5 ps          272.6 ps          13 root buffers added
+Partition ``core_clk`` pins        317.8 to 376.6 ps 183.7 to 215.8 ps before the partition's own insertion
+SRAM clock pins                    475.6 to 503.2 ps 268.5 to 281.6 ps estimates
 ================================== ================= ================= =====================================================
+
+With ICGx1 gates (trial of run top-cts-2) the SRAM pins arrived at 516.5 to 547.4 ps, but each gate drove its pin's 25 fF in 191.5 ps with 382 ps of slew, so the gates themselves were clocked at 323.7 to 350.6 ps and checked their enables there; the write loop missed setup by 40.4 ps at bank 7's write gate. After the tree of run top-route-4 the register mean was 524.2 ps at SS.
 
 The tree of the spread placement on the earlier RTL (run top-route-3) had a register mean of 497.8 ps at SS and 285.4 ps at FF, its SRAM clock pins at 481.8 to 498.7 ps, and its partition pins at 313.4 to 360.3 ps. The routed top of that run measured a port skew of 161.8 ps at SS for ``core_clk`` (run top-signoff-1): the launch registers, which then hung below the launch clock gate, were clocked at 697.4 ps against a mean of 535.6 ps. Since commit 54d8656 those registers have load enables and hang on the tree like any other register. The own clock-tree check on that routed top reports 363.3 ps of skew at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them; the flow now moves that gate before the tree.
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 
-The insertion limit of 595 ps holds from the ``core_clk`` pin to every sink through the partitions, and skew per domain stays within 100 ps apart from the offsets above. Both are measured on the final layouts by ``make clock-tree-port`` and ``make clock-tree-top``, whose figures are in the run records.
+The insertion limit of 595 ps from the ``core_clk`` pin to every sink through the partitions, and the skew limit of 100 ps per domain apart from the offsets above, are measured on the final layouts by ``make clock-tree-port`` and ``make clock-tree-top``, whose figures are in the run records.
