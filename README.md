@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, run port-hold-1, with its batch inputs counted from the `se_clk` pin). The top's latest routed database and GDS (run top-route-3) and its first whole sign-off run in both modes at every corner (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) come from the RTL and flow before the changes listed under open items. `make signoff` from a clean checkout (run top-signoff-2) signed the partition off and stopped in the top's global route, which overflowed; the flow change that followed cut that overflow ninefold, but the top's global route on the current partition (run top-route-4) has still not cleared. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** The partition has a routed database and GDS and passes its whole sign-off run (SIGNOFF PASS, 27 checks, in `make signoff` at commits cfde3b2 and bfae0a8, runs top-signoff-3 and top-signoff-4, with the figures of run port-hold-1). The top's latest whole sign-off run (SIGNOFF FAIL, run top-signoff-1: 20 checks pass) comes from the RTL and flow before the changes listed under open items. Since then the logic cone in front of the launch and skid registers stays in the launch region, which took the top's global route from 4,216 overflows after five rounds to 31 (run top-cts-2), and `make signoff` from a clean clone (run top-signoff-4, commit bfae0a8) has taken the top through global routing with no overflow into detailed routing.
 
 **RTL freeze.** The RTL was frozen at commit 54d8656, which gave the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From then on a change to `rtl/` needs a reason from a report, a review or a failing test. One change has come since, commit 1027c7e: the skid register follows the read data while it is empty, so that `launch_ready` no longer feeds its enable, after the skid registers' enable missed setup by 81 to 97 ps on the layouts after the tree (run top-cts-2). The top's bench, coverage and mutants and the four-state reset simulation passed on it.
 
@@ -56,8 +56,8 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top has not been routed and signed off on the current RTL, partition and flow. Run top-signoff-2 (`make signoff` from a clean checkout of commit 527271f) stopped in the top's global route: the launch and skid registers' load-enable muxes were placed by the SRAM read data, 40 um from their registers, and global routing overflowed over the east partitions. The flow now keeps each mux in the launch region with its register (commit 0c52c2e), which cut the overflow after five rounds from 19,768 to 2,190, against 950 for the layout of run top-route-3. Built so on the current partition (run top-route-4), the top's global route still did not clear in 30 rounds: the overflow left lies at the launch region's west edge, where the SRAMs' read data run east and the east partitions' beat outputs run west, and beside the SRAM block.
-- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch and skid registers are captured early, so on-chip variation takes about 64 ps before any logic. After the tree the path to the skid register's mux was -98.9 ps through eight cells (run top-signoff-2), -51.7 ps with the muxes grouped on a trial placement, and -106.9 ps in run top-route-4, where the wire from the `launch_ready` pin to its input buffer alone took 67 ps. Synthesis builds each load enable as a gate in front of a two-cell mux, and the repair does not remove those stages.
+- The top has not been signed off on the current RTL, partition and flow. `make signoff` at commit cfde3b2 (run top-signoff-3) passed the partition and stopped in the top's global route, whose incremental route after the repair of the routed design found congestion (GRT-0116) with 20% of every layer reserved. With 10% of M4 and M6 reserved, `make signoff` at commit bfae0a8 (run top-signoff-4) cleared global routing in six extra rounds, with -13.9 ps of setup and hold repaired at global route; its detailed routing left 3,607 violations after four of its seven passes.
+- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch registers are captured early, so on-chip variation and the reference register's place in the tree take about 78 ps before any logic. The skid registers no longer take `launch_ready` (commit 1027c7e), its port buffer stands at its pin, and the logic in front of the launch registers sits with them: after the tree the worst path from `launch_ready` went from -106.9 ps (run top-route-4) to -43.2 ps with placement parasitics, and -13.9 ps after the repair at global route (run top-signoff-4). The launch outputs keep +113.2 ps and `launch_valid` +71.5 ps with placement parasitics, but a later clock on the launch registers is bounded by the port-skew limit of 47 ps, and those registers already sit about 15 ps after the mean.
 - The top's detailed routing did not end clean in run top-route-3: 1,155 violations after four passes, 790 of them in two tiles where the ready queue's entry clock gates each had a root BUFx8 and two leaf BUFx8 beside their registers. The flow now takes out the root buffer below each entry gate (128 BUFx8, run top-signoff-2) and allows seven router passes; the DRC and LVS misses of run top-signoff-1 sit at the old violations.
 - Ports under case analysis: in run top-signoff-1 `test_mode` was unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits had no port buffer, and flat timing in shift mode missed hold by up to 280 ps. The flow now buffers them (run top-signoff-2: 7 port buffers, then 44 repair buffers on 20 nets); not yet signed off.
 - Static IR drop at the top was 4.50% on VDD in the north port strip (run top-signoff-1), whose VDD rails reached the M7 supply pins through a 32 nm sliver of M6. An M6 VDD strap now runs along that strip; not yet measured.
