@@ -204,3 +204,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_signoff_3.rst``
+   * - top-signoff-4
+     - both
+     - bfae0a8
+     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged (3,302 violations in its fifth pass)
+     - -13.9
+     - -
+     - -
+     - 0
+     - 3,607 after four passes
+     - -
+     - ``top_signoff_4.rst``

@@ -1,0 +1,44 @@
+make signoff at commit bfae0a8: partition signed off, the top's detailed routing does not converge
+===================================================================================================
+
+``make signoff NUM_CORES=10`` in the clone of run top-signoff-3, brought to commit bfae0a8, whose only change to the flow since cfde3b2 is the global route reserve of 10% on M4 and M6 (``flow/wlp_top/fastroute.tcl``). Stages whose databases were already there came from the earlier start at cfde3b2 with the same inputs: the partition up to ``5_route.odb`` and the top up to ``4_cts.odb``. ``make signoff`` reran the partition's last two stages and its sign-off, and the top from global routing on.
+
+The partition
+-------------
+
+::
+
+    SIGNOFF PASS wlp_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The figures are those of run top-signoff-3 and run port-hold-1.
+
+The top
+-------
+
+The tree and its repair, as in run top-signoff-3::
+
+    Clock balance: 13 buffers at the cfg_clk root, cfg_clk mean 513.8 ps after
+    [INFO RSZ-0032] Inserted 656 hold buffers.
+    tns max -1415.30
+    wns max -22.05
+    worst slack min 9.18
+
+Global routing cleared in its sixth extra round, and the repair at global route passed its incremental routes::
+
+    Total          4321759        909143           21.04%             0 /  0 /  0
+    [INFO RSZ-0038] Inserted 28 buffers in 18 nets.
+    final |  0 | 538 | 24 | 17 | 7 | +0.0% | -13.860 | -33062.2 | -234.7 | 351 | u_launcher.launch_index\[172\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+Detailed routing, on 10 threads, did not converge. Each pass took 20 to 45 minutes, and the count fell slowly after the third::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 23858.
+    [INFO DRT-0199]   Number of violations = 7657.
+    [INFO DRT-0199]   Number of violations = 6178.
+    [INFO DRT-0199]   Number of violations = 3607.
+    [INFO DRT-0267] cpu time = 04:30:09, elapsed time = 00:44:14, memory = 16803.23 (MB), peak = 20688.68 (MB)
+
+The fourth pass reported 3,302 violations at 90% after 34 minutes. The passes used about six of their ten threads on average, so the work is held up in a few tiles. Where the violations lie is not known yet: the router writes its report only at the end of its last pass, which with three more passes at this pace falls too late for the top's sign-off run in this session. Run top-route-3, on the earlier RTL and flow, had 4,251 violations after three passes and 1,155 after four, 790 of them in two tiles of the ready queue.
+
+The top's GDS and its sign-off run, the own checks and flat timing were not reached in this run.
