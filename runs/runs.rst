@@ -207,11 +207,11 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-signoff-4
      - both
      - bfae0a8
-     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged (3,302 violations in its fifth pass)
+     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged
      - -13.9
      - -
      - -
      - 0
-     - 3,607 after four passes
+     - 2,881 after six passes
      - -
      - ``top_signoff_4.rst``

@@ -39,6 +39,20 @@ Detailed routing, on 10 threads, did not converge. Each pass took 20 to 45 minut
     [INFO DRT-0199]   Number of violations = 3607.
     [INFO DRT-0267] cpu time = 04:30:09, elapsed time = 00:44:14, memory = 16803.23 (MB), peak = 20688.68 (MB)
 
-The fourth pass reported 3,302 violations at 90% after 34 minutes. The passes used about six of their ten threads on average, so the work is held up in a few tiles. Where the violations lie is not known yet: the router writes its report only at the end of its last pass, which with three more passes at this pace falls too late for the top's sign-off run in this session. Run top-route-3, on the earlier RTL and flow, had 4,251 violations after three passes and 1,155 after four, 790 of them in two tiles of the ready queue.
+The fourth pass ended at 3,157 violations and the fifth at 2,881. The passes used about six of their ten threads on average, so the work is held up in a few tiles. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``, binned in 10 um tiles) shows where::
+
+    total 2881
+    tile x   100-  110 y   120-  130: 776
+    tile x   110-  120 y   120-  130: 627
+    tile x   120-  130 y   120-  130: 447
+    tile x   100-  110 y   110-  120: 272
+    tile x    90-  100 y   120-  130: 267
+    tile x   110-  120 y   110-  120: 214
+    ('Lef58EolKeepOut', 'M4') 344
+    ('Metal Spacing', 'M3') 329
+    ('Metal Spacing', 'M4') 259
+    ('Short', 'M2') 244
+
+About 2,600 of them lie in the ready queue's corner of the band, x 90 to 140 um and y 110 to 130 um, against the M2 to M5 wiring of VSS (283) and VDD (110), the entry clock nets of the ready queue (``u_ready_queue.g_entry[117].entry_clk`` 37, and so on) and repair buffers' nets. That 1,000 um2 holds 523 um2 of cells: 984 cells of the ready queue (347.5 um2), 202 clock buffers, 321 placement repair buffers, 105 hold buffers and 742 other logic cells, so it is packed to about 52% with the pins of 128 gated clock trees, against about 40% for the band around it. Run top-route-3 had its violations in the same place. The cure lies in that corner's placement density and its clock trees, not in more router passes.
 
 The top's GDS and its sign-off run, the own checks and flat timing were not reached in this run.
