@@ -39,7 +39,7 @@ Detailed routing, on 10 threads, did not converge. Each pass took 20 to 45 minut
     [INFO DRT-0199]   Number of violations = 3607.
     [INFO DRT-0267] cpu time = 04:30:09, elapsed time = 00:44:14, memory = 16803.23 (MB), peak = 20688.68 (MB)
 
-The fourth pass ended at 3,157 violations and the fifth at 2,881. The passes used about six of their ten threads on average, so the work is held up in a few tiles. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``, binned in 10 um tiles) shows where::
+The fifth pass ended at 3,157 violations and the sixth at 2,881. The passes used about six of their ten threads on average, so the work is held up in a few tiles. The router's report after the sixth pass (``5_route_drc.rpt-5.rpt``, binned in 10 um tiles) shows where::
 
     total 2881
     tile x   100-  110 y   120-  130: 776
