@@ -6,9 +6,9 @@ Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work
 
 **RTL freeze.** The RTL was frozen at commit 54d8656, which gave the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From then on a change to `rtl/` needs a reason from a report, a review or a failing test. One change has come since, commit 1027c7e: the skid register follows the read data while it is empty, so that `launch_ready` no longer feeds its enable, after the skid registers' enable missed setup by 81 to 97 ps on the layouts after the tree (run top-cts-2). The top's bench, coverage and mutants and the four-state reset simulation passed on it.
 
-![The routed top: eight partitions in two rows, the band with the top's logic spread at a density of 0.45, four facing pairs of SRAMs and the launch block at the east edge](runs/pictures/wlp_top.png)
+![The routed top: eight partitions in two rows, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top.png)
 
-The routed top (run top-route-3, with its router's violations). The top after its tree in run top-route-4 (current RTL and flow, launch and skid registers with their muxes at the east end) is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The routed partition of run port-hold-1 is `runs/pictures/wlp_port.png`.
+The routed top of run top-signoff-4 (current RTL and flow, with 2,726 router violations left, most of them in the ready queue's corner of the band). The top after its tree in run top-route-4 is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The routed partition of run port-hold-1 is `runs/pictures/wlp_port.png`.
 
 ## Targets and results
 
