@@ -207,11 +207,11 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-signoff-4
      - both
      - bfae0a8
-     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged
+     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged (2,726 violations left), GDS written
      - -13.9
      - -
      - -
      - 0
-     - 2,881 after six passes
+     - 2,726
      - -
      - ``top_signoff_4.rst``

@@ -55,4 +55,6 @@ The fifth pass ended at 3,157 violations and the sixth at 2,881. The passes used
 
 About 2,600 of them lie in the ready queue's corner of the band, x 90 to 140 um and y 110 to 130 um, against the M2 to M5 wiring of VSS (283) and VDD (110), the entry clock nets of the ready queue (``u_ready_queue.g_entry[117].entry_clk`` 37, and so on) and repair buffers' nets. That 1,000 um2 holds 523 um2 of cells: 984 cells of the ready queue (347.5 um2), 202 clock buffers, 321 placement repair buffers, 105 hold buffers and 742 other logic cells, so it is packed to about 52% with the pins of 128 gated clock trees, against about 40% for the band around it. Run top-route-3 had its violations in the same place. The cure lies in that corner's placement density and its clock trees, not in more router passes.
 
+The seventh and last pass ended with 2,726 violations, and the flow went on to the top's final database and GDS.
+
 The top's GDS and its sign-off run, the own checks and flat timing were not reached in this run.

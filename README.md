@@ -56,7 +56,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top has not been signed off on the current RTL, partition and flow. `make signoff` at commit cfde3b2 (run top-signoff-3) passed the partition and stopped in the top's global route, whose incremental route after the repair of the routed design found congestion (GRT-0116) with 20% of every layer reserved. With 10% of M4 and M6 reserved, `make signoff` at commit bfae0a8 (run top-signoff-4) cleared global routing in six extra rounds, with -13.9 ps of setup and hold repaired at global route; its detailed routing left 2,881 violations after six of its seven passes, at about 40 minutes a pass on 10 threads.
+- The top has not been signed off on the current RTL, partition and flow. `make signoff` at commit cfde3b2 (run top-signoff-3) passed the partition and stopped in the top's global route, whose incremental route after the repair of the routed design found congestion (GRT-0116) with 20% of every layer reserved. With 10% of M4 and M6 reserved, `make signoff` at commit bfae0a8 (run top-signoff-4) cleared global routing in six extra rounds, with -13.9 ps of setup and hold repaired at global route; its detailed routing ended its seven passes with 2,726 violations, at about 40 minutes a pass on 10 threads, and the flow wrote the top's GDS.
 - Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch registers are captured early, so on-chip variation and the reference register's place in the tree take about 78 ps before any logic. The skid registers no longer take `launch_ready` (commit 1027c7e), its port buffer stands at its pin, and the logic in front of the launch registers sits with them: after the tree the worst path from `launch_ready` went from -106.9 ps (run top-route-4) to -43.2 ps with placement parasitics, and -13.9 ps after the repair at global route (run top-signoff-4). The launch outputs keep +113.2 ps and `launch_valid` +71.5 ps with placement parasitics, but a later clock on the launch registers is bounded by the port-skew limit of 47 ps, and those registers already sit about 15 ps after the mean.
 - The top's detailed routing does not converge. In run top-route-3 (earlier RTL and flow) it left 1,155 violations after four passes, 790 of them in two tiles where the ready queue's entry clock gates each had a root BUFx8 and two leaf BUFx8 beside their registers; the flow now takes out those root buffers. In run top-signoff-4 (current RTL and flow) the count went 23,858, 7,657, 6,178, 3,607, 3,157 and 2,881 over the first six passes. About 2,600 of the 2,881 lie in the ready queue's corner of the band (x 90 to 140 um, y 110 to 130 um), which holds 984 ready-queue cells, 202 clock buffers of its 128 gated trees and 426 repair and hold buffers at about 52% density, against about 40% around it; the fix belongs in that corner's placement and clock trees.
 - Ports under case analysis: in run top-signoff-1 `test_mode` was unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits had no port buffer, and flat timing in shift mode missed hold by up to 280 ps. The flow now buffers them (run top-signoff-2: 7 port buffers, then 44 repair buffers on 20 nets); not yet signed off.
