@@ -24,28 +24,37 @@ proc port_location {bterm} {
   utl::error FLW 904 "port_buffers: port [$bterm getName] has no pin"
 }
 
-# Put a buffer between a port and its net. An input's buffer takes over every load of the net, an
-# output's buffer is driven by the net.
+# Put a buffer between a port and its logic. The port keeps its own net, whose name is the port's,
+# and the logic moves to a net of its own: with the port moved to a new net instead, the netlist
+# joined the old net to the port by its name, so that the buffer's output drove the port's net and
+# its input was left undriven (sign-off's structure check on run top-signoff-4).
 proc add_port_buffer {block bterm master} {
   set name [$bterm getName]
   set net [$bterm getNet]
   set safe [regsub -all {[^A-Za-z0-9_]} $name _]
   set inst [odb::dbInst_create $block $master port_buffer_$safe]
-  set port_net [odb::dbNet_create $block port_buffer_${safe}_net]
+  set inner_net [odb::dbNet_create $block port_buffer_${safe}_net]
   set core [$block getCoreArea]
   lassign [port_location $bterm] x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $bterm disconnect
-  $bterm connect $port_net
+  # The clock root muxes are dont_touch, and a dont_touch cell's pin cannot be moved until released
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner_net
+    $load setDoNotTouch $kept
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm Y] connect $net
-  } else {
-    [$inst findITerm Y] connect $port_net
     [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner_net
+  } else {
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $inner_net
   }
   puts "port_buffers: [$inst getName] on $name"
 }
