@@ -39,6 +39,9 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 # The project's own checks on the final layouts, then on their bad inputs
 OWN_CHECKS := flat-timing checks-port checks-top channels-top checks-cases flat-timing-case
 
+# One rule a check, run in order, so that each gets a verdict line of its own
 signoff-checks:
-	$(foreach check,$(OWN_CHECKS),$(call verdict,$(check),$(MAKE) --no-print-directory $(check))
-	)
+	$(MAKE) --no-print-directory -j1 $(addprefix verdict-,$(OWN_CHECKS))
+
+verdict-%:
+	$(call verdict,$*,$(MAKE) --no-print-directory $*)
