@@ -39,9 +39,10 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 # The project's own checks on the final layouts, then on their bad inputs
 OWN_CHECKS := flat-timing checks-port checks-top channels-top checks-cases flat-timing-case
 
-# One rule a check, run in order, so that each gets a verdict line of its own
+# One rule a check, run in order, so that each gets a verdict line of its own. Each check's own
+# parts all run (make -k), so that one miss does not hide the figures of the rest.
 signoff-checks:
 	$(MAKE) --no-print-directory -j1 $(addprefix verdict-,$(OWN_CHECKS))
 
 verdict-%:
-	$(call verdict,$*,$(MAKE) --no-print-directory $*)
+	$(call verdict,$*,$(MAKE) --no-print-directory -k $*)
