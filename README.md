@@ -16,10 +16,10 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -173.9 ps routed (90 endpoints, led by clock-gate enables); outputs -101.9 ps | port-hold-1, top-signoff-1 |
-| hold slack, SS and FF | 0 ps | +4.9 ps | -135.4 ps (`launch_ready` to the skid register, shift mode); batch inputs -122.1 ps at the partition pins (2,290 endpoints); flat across both levels -93.7 ps at SS (10 endpoints), -88.2 ps at FF (94) | port-hold-1, top-signoff-1 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -37.9 ps routed, in the ready queue's corner of the band (142 endpoints); `launch_ready`, the write loop and the outputs pass | port-hold-1, top-signoff-4 |
+| hold slack, SS and FF | 0 ps | +4.9 ps | func -1.2 ps at FF (2 endpoints); shift -69.9 ps at SS from `core_rst_n` to the reset synchronizer (6 endpoints); shift output hold -190.4 ps at `batch0_ready` (38 outputs); the batch inputs pass at the partition pins | port-hold-1, top-signoff-4 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 98.5% | port-signoff-3, CI |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | top-signoff-4, CI |
 | utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 40.3% routed, with 60 rows kept for wiring past the SRAMs | port-hold-1, top-signoff-1 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-1 |
 | scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived (routed top) | top-signoff-1, own check |
@@ -27,9 +27,9 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | skew per domain | at most 100 ps | 19.8 ps | 363.3 ps at SS at the launcher's read-gated registers (own check on the routed top of top-route-3); sign-off's port skew is 161.8 ps at the launch registers (limit 47) | port-signoff-3, top-signoff-1, own check |
 | core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 497.8 ps register mean after the tree, partitions' registers about 440 to 522 ps | top-route-3 |
 | hold buffers | under 8% of cell area | 4.36% | 4.65% routed | port-hold-1, top-signoff-1, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 4.50% VDD in the north port strip; 4.69% summed | port-hold-1, top-signoff-1 |
-| DRC and LVS | clean | clean | 1,155 router violations; 14 deck rules fail on 157 of 782 windows; LVS 60 shorts | port-signoff-3, top-signoff-1 |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 26 checks | SIGNOFF FAIL: 20 checks pass, 9 fail (structure and crossings pass since), deck run apart | port-hold-1, top-signoff-1 |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 1.89% (13.2 mV), with the M6 VDD strap along the north port strip; 2.08% summed | top-signoff-4 |
+| DRC and LVS | clean | clean | 2,101 router violations, most of them in the ready queue's corner of the band; 16 of 19 deck rule items fail (307 markers); LVS 86 shorts | top-signoff-4 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 21 checks pass; structure, slack, clocks, electrical fail, and ir and record on their records only; routing, drc and lvs open | top-signoff-4 |
 
 ## Using the repository
 
