@@ -207,10 +207,10 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-signoff-4
      - both
      - bfae0a8
-     - partition: whole sign-off, SIGNOFF PASS; top: global route clear, detailed routing not converged (2,726 violations left), GDS written
-     - -13.9
-     - -
-     - -
+     - partition: whole sign-off, SIGNOFF PASS; top: routed with 2,726 violations left, GDS, whole sign-off, SIGNOFF FAIL (21 checks pass)
+     - -37.9
+     - -924
+     - -190.4
      - 0
      - 2,726
      - -

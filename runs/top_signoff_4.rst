@@ -1,5 +1,5 @@
-make signoff at commit bfae0a8: partition signed off, the top's detailed routing does not converge
-===================================================================================================
+make signoff at commit bfae0a8: partition signed off, the top routed with violations and signed off as FAIL
+==========================================================================================================
 
 ``make signoff NUM_CORES=10`` in the clone of run top-signoff-3, brought to commit bfae0a8, whose only change to the flow since cfde3b2 is the global route reserve of 10% on M4 and M6 (``flow/wlp_top/fastroute.tcl``). Stages whose databases were already there came from the earlier start at cfde3b2 with the same inputs: the partition up to ``5_route.odb`` and the top up to ``4_cts.odb``. ``make signoff`` reran the partition's last two stages and its sign-off, and the top from global routing on.
 
@@ -57,4 +57,38 @@ About 2,600 of them lie in the ready queue's corner of the band, x 90 to 140 um 
 
 The seventh and last pass ended with 2,726 violations, and the flow went on to the top's final database and GDS.
 
-The top's GDS and its sign-off run, the own checks and flat timing were not reached in this run.
+The top's sign-off run
+----------------------
+
+The whole run, in both modes at every corner, on 14 threads (37 minutes, 20 of them in the deck)::
+
+    FAIL  structure    5 of 7 items passed, 48 s
+            fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": port_buffer_scan_clk.A, port_buffer_test_mode.A
+            fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_clk, test_mode
+    FAIL  electrical   7 of 14 items passed, 204 s
+            fail slew/func/SS: 111 pins over; worst u_core_clock_mux.root_mux/A2 0.5058 ns (at most 0.32)
+    FAIL  slack        28 of 37 items passed, 205 s
+            fail setup/func/SS: -0.037902 ns (at least 0), u_ready_queue.read_pointer[5]$_SDFFE_PN0P_/QN to u_ready_queue.head_count[3]$_DFF_P_/D; 142 of 17042 endpoints miss
+            fail hold/func/FF: -0.001159 ns (at least 0), u_ready_queue.head_count[4]$_DFF_P_/QN to u_launcher.read_pending$_SDFF_PN0_/SI; 2 of 17022 endpoints miss
+            fail output_hold/shift/SS: -0.19044 ns (at least 0), u_port0/batch_ready to batch0_ready; 38 of 615 endpoints miss
+            fail hold/shift/SS: -0.069852 ns (at least 0), core_rst_n to u_core_reset.u_sync.stage1$_DFF_P_/D; 6 of 17024 endpoints miss
+    OPEN  lvs          6 of 7 items passed, 376 s
+            fail shorts: 86 shorts
+    OPEN  routing      4 of 36 items passed, 688 s
+    FAIL  ir           2 of 3 items passed, 717 s
+            fail pending/drop/VDD: nothing fails under the pending row wlp_top:ir:drop/VDD: remove the row
+    OPEN  drc          3 of 19 items passed, 1220 s
+    FAIL  clocks       11 of 14 items passed, 2123 s
+            fail pending/port_skew/*: nothing fails under the pending row wlp_top:clocks:port_skew/*: remove the row
+            fail slew/func/TT: 134.87 ps (at most 60), u_launcher.read_lanes[19]$_DFF_P_/CLK; 287 of 6659 pins over
+    FAIL  record       12 of 16 items passed, 0 s
+    SIGNOFF FAIL wlp_top (not signed off): 21 passed; failed: structure, ir, slack, clocks, electrical, record; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults
+
+Against the top's last whole run (top-signoff-1, earlier RTL and flow): setup went from -173.9 to -37.9 ps, and the launch paths, the write loop and the outputs now pass; IR drop from 4.50% to 1.89% with the M6 VDD strap along the north port strip; sign-off's port skew now passes (it was 161.8 ps at the launch registers); the batch inputs' hold passes at the partition pins. The rows that no longer fail were taken out of the pending list and the record's figures brought to this run. Lines are 100% covered and branches 99.6%, and every mutant is killed.
+
+What failed anew: the port buffers that the flow put on ``test_mode`` and ``scan_clk`` left the port's old net, which carries the port's name, on the buffer's output, so the written netlist joins that output to the port. The flow now keeps each port on its own net (commit f8d18f6). The same mismatch stops flat timing across the levels, which reads the netlist with the extracted parasitics (``scan_clk not connected to net port_buffer_scan_clk_net``), and that check fails as it must when it cannot run.
+
+The project checks
+------------------
+
+``make signoff`` then stopped on its own recipe for the project checks (``unterminated call to function 'foreach'``), which had never been reached before. The recipe now has one rule a check (commit 7575a76), each check runs all its parts (commit 436b0a8), and ``make signoff-checks`` ran in the same clone at commit 436b0a8, on the layouts and sign-off runs above.
