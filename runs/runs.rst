@@ -210,7 +210,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - partition: whole sign-off, SIGNOFF PASS; top: routed with 2,726 violations left, GDS, whole sign-off, SIGNOFF FAIL (21 checks pass)
      - -37.9
      - -924
-     - -190.4
+     - -87.8
      - 0
      - 2,726
      - -
