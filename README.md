@@ -56,13 +56,10 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top has not been signed off on the current RTL, partition and flow. `make signoff` at commit cfde3b2 (run top-signoff-3) passed the partition and stopped in the top's global route, whose incremental route after the repair of the routed design found congestion (GRT-0116) with 20% of every layer reserved. With 10% of M4 and M6 reserved, `make signoff` at commit bfae0a8 (run top-signoff-4) cleared global routing in six extra rounds, with -13.9 ps of setup and hold repaired at global route; its detailed routing ended its seven passes with 2,726 violations, at about 40 minutes a pass on 10 threads, and the flow wrote the top's GDS.
-- Setup from `launch_ready`: the port leaves 330 ps inside, counted from the register nearest the mean, taken late, while the launch registers are captured early, so on-chip variation and the reference register's place in the tree take about 78 ps before any logic. The skid registers no longer take `launch_ready` (commit 1027c7e), its port buffer stands at its pin, and the logic in front of the launch registers sits with them: after the tree the worst path from `launch_ready` went from -106.9 ps (run top-route-4) to -43.2 ps with placement parasitics, and -13.9 ps after the repair at global route (run top-signoff-4). The launch outputs keep +113.2 ps and `launch_valid` +71.5 ps with placement parasitics, but a later clock on the launch registers is bounded by the port-skew limit of 47 ps, and those registers already sit about 15 ps after the mean.
-- The top's detailed routing does not converge. In run top-route-3 (earlier RTL and flow) it left 1,155 violations after four passes, 790 of them in two tiles where the ready queue's entry clock gates each had a root BUFx8 and two leaf BUFx8 beside their registers; the flow now takes out those root buffers. In run top-signoff-4 (current RTL and flow) the count went 23,858, 7,657, 6,178, 3,607, 3,157 and 2,881 over the first six passes. About 2,600 of the 2,881 lie in the ready queue's corner of the band (x 90 to 140 um, y 110 to 130 um), which holds 984 ready-queue cells, 202 clock buffers of its 128 gated trees and 426 repair and hold buffers at about 52% density, against about 40% around it; the fix belongs in that corner's placement and clock trees.
-- Ports under case analysis: in run top-signoff-1 `test_mode` was unbuffered (3.84 ns of slew at SS) and `scan_clk` and four `scan_out` bits had no port buffer, and flat timing in shift mode missed hold by up to 280 ps. The flow now buffers them (run top-signoff-2: 7 port buffers, then 44 repair buffers on 20 nets); not yet signed off.
-- Static IR drop at the top was 4.50% on VDD in the north port strip (run top-signoff-1), whose VDD rails reached the M7 supply pins through a 32 nm sliver of M6. An M6 VDD strap now runs along that strip; not yet measured.
-- The own clock-tree check now runs on the top (it stopped on a partition pin that no clock reaches). On the routed top of run top-route-3 it reports core_clk skew of 363.3 ps and insertion of 874.9 ps at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them. The flow now moves that gate to its registers before the tree.
-- Batch hold between the levels: the partition now counts its batch inputs from the `se_clk` pin, as the top does, and holds them with the kit's delay cells (run port-hold-1). On the routed top of run top-route-3 that clears all 2,280 batch pins (+105.3 ps at SS, +29.1 ps at FF, hierarchical timing in a session of its own); the top has not been signed off with it. The partition's setup margin on those inputs is now 6.8 ps at SS, and its utilization 54.4%, over the own check's 54% bound.
-- The top's utilization is 40.3% on its routed layout (35.6% planned at the floorplan), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back.
-- The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 24,297 at 16 (the value built), 27,709 at 24, against about 19,000 planned. The partition has 20,237 cells against about 23,000 planned. Nothing was added or removed to move either count.
+- The top's detailed routing does not converge in the ready queue's corner of the band (x 90 to 140 um, y 110 to 130 um). In run top-signoff-4 the router's count went 23,858, 7,657, 6,178, 3,607, 3,157, 2,881 and 2,726 over its seven passes, at about 40 minutes a pass on 10 threads, and sign-off counts 2,101 violations, 307 deck markers and 86 LVS shorts, nearly all there. That 1,000 um2 holds 984 ready-queue cells, 202 clock buffers of its 128 gated trees and 426 repair and hold buffers at about 52% density, against about 40% around it, and the worst setup path (-37.9 ps, 142 endpoints) runs there too. The fix belongs in that corner's placement density and clock trees; run top-route-3 had its violations in the same place.
+- The port buffers on `test_mode` and `scan_clk` left each port's old net, which carries the port's name, on the buffer's output, so the written netlist joins that output to the port: sign-off's structure check fails on it, flat timing across the levels cannot read the parasitics against that netlist and fails, and 111 pins behind the clock root muxes break the slew limit at SS (run top-signoff-4). The flow keeps each port on its own net since commit f8d18f6; no layout has been built with it yet.
+- Shift-mode hold at the top, not yet diagnosed: `core_rst_n` to the reset synchronizer's first stage, -69.9 ps at SS (6 endpoints) to -48.9 ps at FF (59), and the `batch_ready` outputs, -190.4 ps at SS (38 of 615 outputs). In the functional mode hold misses by 1.2 ps at FF on 2 endpoints (run top-signoff-4).
+- Clock-pin slew at TT is 134.9 ps at the launcher's read-gated registers (at most 60), 287 of 6,659 clock pins over (run top-signoff-4).
+- The top's utilization is about 40% (39.9% of the top's area in cells and SRAMs after global routing in run top-signoff-4), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back. The partition's utilization is 54.4%, over the own check's bound of 54%: the delay cells that hold its batch inputs from the `se_clk` pin added 49 um2 (run port-hold-1).
+- The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,764 synthesized cells at 16 (the value built, run top-signoff-4), against about 19,000 planned. The partition has 20,213 against about 23,000 planned. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
