@@ -20,14 +20,14 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | hold slack, SS and FF | 0 ps | +4.9 ps | func -1.2 ps at FF (2 endpoints); shift -69.9 ps at SS from `core_rst_n` to the reset synchronizer (6 endpoints); shift output hold -190.4 ps at `batch0_ready` (38 outputs); the batch inputs pass at the partition pins | port-hold-1, top-signoff-4 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | top-signoff-4, CI |
-| utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 40.3% routed, with 60 rows kept for wiring past the SRAMs | port-hold-1, top-signoff-1 |
-| channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-1 |
-| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived (routed top) | top-signoff-1, own check |
-| SLVT share | at most 32% | 17.2% | 10.0% routed | port-hold-1, top-signoff-1, own check |
-| skew per domain | at most 100 ps | 19.8 ps | 363.3 ps at SS at the launcher's read-gated registers (own check on the routed top of top-route-3); sign-off's port skew is 161.8 ps at the launch registers (limit 47) | port-signoff-3, top-signoff-1, own check |
-| core_clk insertion | under 595 ps | 152.5 ps mean inside the partition | 497.8 ps register mean after the tree, partitions' registers about 440 to 522 ps | top-route-3 |
-| hold buffers | under 8% of cell area | 4.36% | 4.65% routed | port-hold-1, top-signoff-1, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 1.89% (13.2 mV), with the M6 VDD strap along the north port strip; 2.08% summed | top-signoff-4 |
+| utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 39.9% routed, with 60 rows kept for wiring past the SRAMs | top-signoff-4, own check |
+| channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-4, own check |
+| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived (routed top) | top-signoff-4, own check |
+| SLVT share | at most 32% | 17.2% | 11.2% routed | top-signoff-4, own check |
+| skew per domain | at most 100 ps | 17.1 ps core_clk, 19.8 ps se_clk | core_clk 146.5 ps at SS and 107.7 ps at FF, through the partitions; cfg_clk 4.7 ps; sign-off's port skew passes | top-signoff-4, own check |
+| core_clk insertion | under 595 ps | 175.6 ps inside the partition | 644.0 ps at SS from the port to the latest sink, through the partitions | top-signoff-4, own check |
+| hold buffers | under 8% of cell area | 4.36% | 1.33% routed | top-signoff-4, own check |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 1.89% (13.2 mV), with the M6 VDD strap along the north port strip; 2.08% summed (own check passes) | top-signoff-4 |
 | DRC and LVS | clean | clean | 2,101 router violations, most of them in the ready queue's corner of the band; 16 of 19 deck rule items fail (307 markers); LVS 86 shorts | top-signoff-4 |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 21 checks pass; structure, slack, clocks, electrical fail, and ir and record on their records only; routing, drc and lvs open | top-signoff-4 |
 
