@@ -92,3 +92,28 @@ The project checks
 ------------------
 
 ``make signoff`` then stopped on its own recipe for the project checks (``unterminated call to function 'foreach'``), which had never been reached before. The recipe now has one rule a check (commit 7575a76), each check runs all its parts (commit 436b0a8), and ``make signoff-checks`` ran in the same clone at commit 436b0a8, on the layouts and sign-off runs above.
+
+Their verdicts (``build/signoff/verdicts.txt``) and lines::
+
+    FAIL flat-timing
+    FAIL flat_timing wlp_top func slow: cannot run: reading .../parasitics/SS.spef: Warning 1655: ... scan_clk not connected to net port_buffer_scan_clk_net. (4 in all)
+    FAIL checks-port
+    PASS scan_sim wlp_port: 4 chains, 5351 flops, lengths 1294/1294/1381/1382, every pattern arrived
+    FAIL utilization wlp_port: 54.4% (target 52 +/- 2)
+    PASS slvt wlp_port: 17.2% of 21912 cells (at most 32%)
+    PASS hold_buffers wlp_port: 4.36% of 3694.3 um2 of cells (1580 buffers, 161.0 um2; at most 8%)
+    PASS clock_tree wlp_port func slow: core_clk skew 17.1 ps, core_clk insertion 175.6 ps, se_clk skew 19.8 ps (skew at most 100, insertion under 595)
+    FAIL checks-top
+    PASS xprop wlp_top: 0 unknown or wrong control outputs in 3071 samples
+    PASS scan_sim wlp_top: 37 chains, 49467 flops, ... every pattern arrived
+    FAIL utilization wlp_top: 39.9% (target 52 +/- 2)
+    PASS channels wlp_top: widest of 6 channels 0.43 um (at most 12)
+    PASS slvt wlp_top: 11.2% of 31356 cells (at most 32%)
+    PASS hold_buffers wlp_top: 1.33% of 5040.8 um2 of cells (916 buffers, 67.1 um2; at most 8%)
+    FAIL clock_tree wlp_top func slow: core_clk skew 146.5 ps over 100, core_clk insertion 644.0 ps not under 595
+    FAIL clock_tree wlp_top func fast: core_clk skew 107.7 ps over 100
+    PASS ir_drop: 2.079% on VDD (under 3%)
+    PASS channels-top
+
+The clock-slew check finds no clock-path slew limit in the constraints and judges nothing; it reports 153.3 ps at SS on the top's register tree and 561.9 ps at ``u_port7/scan_clk`` in shift mode, behind the miswired ``scan_clk`` port buffer. The checks on their bad inputs (``checks-cases``, ``flat-timing-case``) ran after this record was written.
+

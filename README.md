@@ -60,6 +60,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 - The port buffers on `test_mode` and `scan_clk` left each port's old net, which carries the port's name, on the buffer's output, so the written netlist joins that output to the port: sign-off's structure check fails on it, flat timing across the levels cannot read the parasitics against that netlist and fails, and 111 pins behind the clock root muxes break the slew limit at SS (run top-signoff-4). The flow keeps each port on its own net since commit f8d18f6; no layout has been built with it yet.
 - Shift-mode hold at the top, not yet diagnosed: `core_rst_n` to the reset synchronizer's first stage, -69.9 ps at SS (6 endpoints) to -48.9 ps at FF (59), and the `batch_ready` outputs, -190.4 ps at SS (38 of 615 outputs). In the functional mode hold misses by 1.2 ps at FF on 2 endpoints (run top-signoff-4).
 - Clock-pin slew at TT is 134.9 ps at the launcher's read-gated registers (at most 60), 287 of 6,659 clock pins over (run top-signoff-4).
+- The core_clk tree across the levels misses both own-check limits on the routed top: skew 146.5 ps at SS and 107.7 ps at FF (at most 100), insertion 644.0 ps at SS from the port to the latest sink (under 595), measured through the partitions (run top-signoff-4). The register mean after the tree is 514.3 ps at SS and the partitions' registers follow their pins by about 175 ps; the spread has not yet been traced to its sinks.
 - The top's utilization is about 40% (39.9% of the top's area in cells and SRAMs after global routing in run top-signoff-4), not 52%: the band was widened by 60 rows because global routing overflowed beside the SRAM block, over which only M6 runs horizontally. A floorplan with the SRAMs out of the band's through-path (for example in the channels between partitions) would give the area back. The partition's utilization is 54.4%, over the own check's bound of 54%: the delay cells that hold its batch inputs from the `se_clk` pin added 49 um2 (run port-hold-1).
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,764 synthesized cells at 16 (the value built, run top-signoff-4), against about 19,000 planned. The partition has 20,213 against about 23,000 planned. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
