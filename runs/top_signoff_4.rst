@@ -115,5 +115,8 @@ Their verdicts (``build/signoff/verdicts.txt``) and lines::
     PASS ir_drop: 2.079% on VDD (under 3%)
     PASS channels-top
 
-The clock-slew check finds no clock-path slew limit in the constraints and judges nothing; it reports 153.3 ps at SS on the top's register tree and 561.9 ps at ``u_port7/scan_clk`` in shift mode, behind the miswired ``scan_clk`` port buffer. The checks on their bad inputs (``checks-cases``, ``flat-timing-case``) ran after this record was written.
+The clock-slew check finds no clock-path slew limit in the constraints and judges nothing; it reports 153.3 ps at SS on the top's register tree and 561.9 ps at ``u_port7/scan_clk`` in shift mode, behind the miswired ``scan_clk`` port buffer. The checks on their bad inputs then passed, each failing on its bad input as it must::
+
+    PASS checks-cases
+    PASS flat-timing-case
 
