@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** `make signoff` from a clean clone (run top-signoff-4, commit bfae0a8) built both levels to routed databases and GDS and ran the whole sign-off on each, in both modes at every corner. The partition passes (SIGNOFF PASS, 27 checks). The top fails (SIGNOFF FAIL, 21 checks pass): its detailed routing left 2,101 violations in the ready queue's corner of the band, where setup also misses by 37.9 ps, and its port buffers on `test_mode` and `scan_clk` were wired so that the netlist joins their outputs to the ports, which fails the structure check and stops flat timing. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off.** `make signoff` in a clone with an empty build folder (run top-signoff-4, commit bfae0a8; it took up the stages that an earlier start at the same inputs had saved, and its project checks ran again at commit 436b0a8 after a fix to their recipe, as its record says) built both levels to routed databases and GDS and ran the whole sign-off on each, in both modes at every corner. The partition passes (SIGNOFF PASS, 27 checks). The top fails (SIGNOFF FAIL, 21 checks pass): its detailed routing left 2,101 violations in the ready queue's corner of the band, where setup also misses by 37.9 ps, and its port buffers on `test_mode` and `scan_clk` were wired so that the netlist joins their outputs to the ports, which fails the structure check and stops flat timing. Every miss is listed in `signoff/pending` and below.
 
 **RTL freeze.** The RTL was frozen at commit 54d8656, which gave the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From then on a change to `rtl/` needs a reason from a report, a review or a failing test. One change has come since, commit 1027c7e: the skid register follows the read data while it is empty, so that `launch_ready` no longer feeds its enable, after the skid registers' enable missed setup by 81 to 97 ps on the layouts after the tree (run top-cts-2). The top's bench, coverage and mutants and the four-state reset simulation passed on it.
 
