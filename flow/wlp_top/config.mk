@@ -45,7 +45,13 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
 # Floorplan
 export CORE_UTILIZATION = 52
 export PORT_STRIP_ROWS = 4
-export BAND_ROUTING_ROWS = 30
+# The band keeps 42 clear rows above and below the SRAM block. With 30, global placement reached
+# its floor of 47% on the band's free rows (movable area over white space), and once the tree and
+# the repair had added their buffers the ready queue's corner stood at 52 to 60% against about 40%
+# around it; the detailed router left 2,726 violations there after seven passes (run top-signoff-4).
+# Twelve rows more on each side give the band about 18% more free area, which brings that corner to
+# the density that routed clean elsewhere in the band.
+export BAND_ROUTING_ROWS = 42
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -70,6 +76,10 @@ export M6_STRAP_OFFSET = 1.0
 # to 0.45 with a site of padding on each side during global placement.
 export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# Each legalization, after placement, the tree and the repairs, keeps a site free on each side of
+# every cell, so that no two cells abut where the router needs room for their pins (the router's
+# violations in run top-signoff-4 began with M2 shorts and M3 and M4 spacing among the cells)
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
@@ -97,10 +107,11 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
-# Detailed routing stops after its seventh pass (the router counts its first as 0). The first three
-# took about 70 minutes on 14 threads and left 4,251 violations, and the fourth cut them to 1,155
-# (run top-route-3). The routed database and any violations left go to sign-off as they stand.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing stops after its sixteenth pass (the router counts its first as 0). On the crowded
+# band of run top-signoff-4 the first seven took about four hours on 10 threads and left 2,726
+# violations; once the first passes leave a few hundred, each later pass takes minutes. The routed
+# database and any violations left go to sign-off as they stand.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Reports
 export SKIP_REPORT_METRICS = 1
