@@ -73,8 +73,12 @@ export M6_STRAP_OFFSET = 1.0
 # Placement. At the platform's density of 0.6 the ready queue packed to 75% in places once its
 # clock gates' trees and the repair were in, and half of the detailed router's violations lay in
 # one 20 x 20 um patch of it (run top-route-2). The band is under 40% full, so its cells spread
-# to 0.45 with a site of padding on each side during global placement.
-export PLACE_DENSITY = 0.45
+# to 0.45 with a site of padding on each side during global placement. Global placement packs the
+# ready queue to the target density wherever it lies and leaves the band's far ends emptier, so the
+# extra rows of the band above lower that corner only with a lower target: 0.40, which the placer
+# raises to the band's fill if that is higher. At 0.45 the corner stood at 41 to 46% after
+# placement, both with 30 rows each side (run top-signoff-4) and with 42.
+export PLACE_DENSITY = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Each legalization, after placement, the tree and the repairs, keeps a site free on each side of
 # every cell, so that no two cells abut where the router needs room for their pins (the router's
@@ -97,6 +101,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
+# The shift-mode balance and hold repair after the tree read the shift constraints alone
+export SHIFT_SDC_FILE = $(LEVEL_DIR)/shift.sdc
 
 # Timing repair, after the tree and at global route
 export SETUP_SLACK_MARGIN = 20
