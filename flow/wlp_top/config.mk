@@ -107,6 +107,10 @@ export SHIFT_SDC_FILE = $(LEVEL_DIR)/shift.sdc
 # Timing repair, after the tree and at global route
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+# The design repair aims 20% under the slew limit, since routed wires came out slower than the
+# placement estimate: 52 pins broke the 320 ps limit at TT and 68 at FF on the routed top, the
+# scan_en tree's repair buffers and the ready queue's SE pins at up to 380 ps (run top-signoff-4)
+export SLEW_MARGIN = 20
 
 # Global routing. The floorplan stores the layer reserve in the database, and the global route
 # step sets it again, so that a database from before a change gets the current reserve.

@@ -56,6 +56,7 @@ $(TOP_RESULTS)/3_place.odb: | $(PORT_FINAL_VIEW_FILES)
 
 $(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
 	$(top_flow) do-cts
+	$(call step,wlp_top,wlp_top/shift_balance.tcl,4_2_shift_balance) PORT_VIEWS=$(PORT_FINAL_VIEWS)
 
 $(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
 	$(top_flow) do-grt
