@@ -11,11 +11,13 @@
 #   scan_clk mean; the batch_ready and se-chain scan outputs then failed output hold by up to
 #   190.4 ps at SS (run top-signoff-4);
 # - the raw resets are data inputs on scan_clk, with a hold check that the functional mode cuts.
-# This step loads the tree with the shift constraints alone, at both corners, delays the scan_clk
-# branch of the cfg_clk root mux and of each partition's scan_clk pin by buffers, each step
-# measured again, and then repairs hold in shift mode. Both delays lie on wires that only shift
-# mode uses, so the functional schedule does not change; the hold buffers do lie on shared data
-# paths, and the repair at global route times the functional mode again.
+# This step loads the tree with the shift constraints alone, at both corners, and puts delay
+# buffers on wires that only shift mode uses: before the cfg_clk root mux's scan input, to align it
+# with the core_clk root; before both roots' scan inputs, so that the top's registers come after
+# every partition's se registers by enough for the batch inputs' hold; and before each partition's
+# scan_clk pin, so that its outputs pass hold too. Each buffer is measured before the next goes in.
+# It then repairs hold in shift mode. The delays leave the functional schedule as it was; the hold
+# buffers lie on shared data paths, and the repair at global route times the functional mode again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -112,14 +114,74 @@ proc delay_pin {pin name} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set loads 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 1 || [llength [[$iterm getNet] getBTerms]] > 0} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location $location \
+      -buffer_name $name -net_name ${name}_net
+  } else {
+    # The pin is the net's only load: the buffer goes after the net's driver
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [[$iterm getNet] getName]] \
+      -location $location -buffer_name $name -net_name ${name}_net
+  }
   $inst setDoNotTouch $kept
 }
 
+# 0. The scan_clk wire. The flow's design repair left it as one long star from the west edge to
+# both roots and to the eight partitions' pins on the north and south edges, with slews of several
+# hundred picoseconds at the pins (742 ps at SS at u_port0 in run top-signoff-4), which also make
+# the partitions' views answer far from their tables' middle. Give each partition pin a chain of
+# its own: a buffer at the pin in the port strip, one at the band's edge straight across the
+# partition from it, and one every 60 um along the band's edge back toward the port.
+set repeater_pitch 60.0
+set port_net [[$block findBTerm scan_clk] getNet]
+set port_buffer [[lindex [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0] getInst]
+set source_x [expr {double([lindex [$port_buffer getLocation] 0]) / $dbu}]
+proc place_before {pin name x y} {
+  global block dbu delay_cell
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 847 "shift_balance: no pin $pin"
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  # The new buffer drives the pin now; give back its input, by the name that the tool chose
+  set buffer [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
+  return "[$buffer getName]/A"
+}
+set chain_buffers 0
+for {set port 0} {$port < 8} {incr port} {
+  set inst [$block findInst u_port$port]
+  set box [[$inst findITerm scan_clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set outline [$inst getBBox]
+  if {$pin_y > ([$outline yMin] + [$outline yMax]) / 2.0 / $dbu} {
+    set edge_y [expr {[$outline yMin] / double($dbu) - 0.5}]
+  } else {
+    set edge_y [expr {[$outline yMax] / double($dbu) + 0.5}]
+  }
+  set input [place_before u_port$port/scan_clk shift_port${port}_chain_0 $pin_x $pin_y]
+  set input [place_before $input shift_port${port}_chain_1 $pin_x $edge_y]
+  set x $pin_x
+  set link 2
+  while {$x - $source_x > $repeater_pitch} {
+    set x [expr {$x - $repeater_pitch}]
+    set input [place_before $input shift_port${port}_chain_$link $x $edge_y]
+    incr link
+  }
+  incr chain_buffers $link
+}
+puts "shift_balance: $chain_buffers buffers in the scan_clk chains to the partitions"
+
 # 1. The cfg_clk root against the core_clk root. Their register means at the slow corner should
-# stand as the functional balance leaves them: the cfg mean at most 8 ps before the core mean.
+# stand as the functional balance leaves them, within 8 ps. A buffer goes in while the gap is more
+# than half the delay that the last one added.
 set core_root [root_output u_core_clock_mux]
 set cfg_root [root_output u_cfg_clock_mux]
 set core_pins {}
@@ -130,33 +192,42 @@ puts "shift_balance: [dict size $core_pins] register clock pins below the core_c
 if {[dict size $core_pins] < 1000 || [dict size $cfg_pins] < 100} {
   utl::error FLW 843 "shift_balance: too few register clock pins found below the roots"
 }
+# The AO22 root mux takes scan_clk on B1 (B2 is test_mode)
+set core_input "[$core_root getName]/B1"
 set cfg_input "[$cfg_root getName]/B1"
-set cfg_iterm [$block findITerm $cfg_input]
-if {$cfg_iterm eq "NULL" || [$cfg_iterm getNet] eq "NULL"} {
-  utl::error FLW 844 "shift_balance: $cfg_input is not connected"
+foreach input [list $core_input $cfg_input] {
+  set iterm [$block findITerm $input]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 844 "shift_balance: $input is not connected"
+  }
+}
+proc root_gap {} {
+  global core_pins cfg_pins
+  set latencies [::clock_arrival::latencies]
+  expr {[mean_latency $latencies $core_pins] - [mean_latency $latencies $cfg_pins]}
 }
 set added 0
-while {1} {
-  set latencies [::clock_arrival::latencies]
-  set core_mean [mean_latency $latencies $core_pins]
-  set cfg_mean [mean_latency $latencies $cfg_pins]
-  puts [format "shift_balance: core registers %.1f ps, cfg registers %.1f ps at the slow corner, %d buffers" \
-    $core_mean $cfg_mean $added]
-  if {$core_mean - $cfg_mean <= 8 || $added >= 30} {
-    break
-  }
+set step 30.0
+set gap [root_gap]
+while {$gap > 8 && $gap > $step / 2 && $added < 30} {
   delay_pin $cfg_input shift_cfg_delay_$added
   incr added
+  set before $gap
+  set gap [root_gap]
+  set step [expr {$before - $gap}]
 }
+puts [format "shift_balance: %d buffers before the cfg_clk root's scan input, core registers %.1f ps after the cfg registers at the slow corner" $added $gap]
 
-# 2. Each partition's scan_clk pin. The se registers behind it launch batch_ready and the se
-# chains' scan outputs, and capture the batch inputs, the resets and the se chains' scan inputs.
-# Delay the pin until the outputs pass hold with margin, but no further than the batch inputs allow,
-# whose functional budget leaves no room for hold buffers. The resets and the se chains' scan
-# inputs, which the delay also brings closer to hold, take hold buffers in the repair below.
-set out_margin 25
-set in_margin 25
-set step_estimate 16
+# 2. The partitions' se registers. Each partition's scan_clk pin feeds its se domain, which launches
+# batch_ready and the se chains' scan outputs and captures the batch inputs, the resets and the se
+# chains' scan inputs. The scan_clk wire to the partitions crosses the die from the west edge, so the
+# east partitions' se registers come late for the batch inputs' hold and the west ones early for the
+# outputs' hold. A delay before both roots' scan inputs moves the top's registers, and with them the
+# port budgets, later, until every partition's batch inputs pass hold with margin; a delay before
+# each partition's scan_clk pin then brings its outputs to pass hold too, no further than its batch
+# inputs allow. The batch inputs take no hold buffers, since their functional budget has no room
+# for them. The resets and the se chains' scan inputs take hold buffers in the repair below.
+set margin 25
 proc port_slack {port pins through} {
   set names [lmap pin $pins { string cat u_port$port/$pin }]
   if {$through} {
@@ -170,19 +241,40 @@ proc port_slack {port pins through} {
   expr {[[lindex $paths 0] slack] * 1e12}
 }
 set se_outputs {batch_ready scan_out[0] scan_out[1]}
-set se_inputs {batch_valid batch_node_id* batch_lane_mask* batch_index*}
+set batch_inputs {batch_valid batch_node_id* batch_lane_mask* batch_index*}
+proc worst_batch_input {} {
+  global batch_inputs
+  set worst 1e9
+  for {set port 0} {$port < 8} {incr port} {
+    set worst [expr {min($worst, [port_slack $port $batch_inputs 0])}]
+  }
+  return $worst
+}
+set added 0
+set worst [worst_batch_input]
+puts [format "shift_balance: worst batch input hold %.1f ps" $worst]
+while {$worst < $margin && $added < 20} {
+  delay_pin $core_input shift_core_root_delay_$added
+  delay_pin $cfg_input shift_cfg_root_delay_$added
+  incr added
+  set worst [worst_batch_input]
+  puts [format "shift_balance: %d buffers before both roots' scan inputs, worst batch input hold %.1f ps" $added $worst]
+}
+puts [format "shift_balance: core and cfg registers %.1f ps apart at the slow corner" [root_gap]]
 for {set port 0} {$port < 8} {incr port} {
   set added 0
+  set step 30.0
   while {1} {
     set out_slack [port_slack $port $se_outputs 1]
-    set in_slack [port_slack $port $se_inputs 0]
-    puts [format "shift_balance: u_port%d scan_clk, %d buffers: output hold %.1f ps, input hold %.1f ps" \
+    set in_slack [port_slack $port $batch_inputs 0]
+    puts [format "shift_balance: u_port%d scan_clk, %d buffers: output hold %.1f ps, batch input hold %.1f ps" \
       $port $added $out_slack $in_slack]
-    if {$out_slack >= $out_margin || $in_slack - $step_estimate < $in_margin || $added >= 40} {
+    if {$out_slack >= $margin || $in_slack - $step < $margin || $added >= 30} {
       break
     }
     delay_pin u_port$port/scan_clk shift_port${port}_delay_$added
     incr added
+    set step [expr {max(10.0, $in_slack - [port_slack $port $batch_inputs 0])}]
   }
 }
 
