@@ -117,11 +117,12 @@ export SLEW_MARGIN = 20
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
-# Detailed routing stops after its sixteenth pass (the router counts its first as 0). On the crowded
-# band of run top-signoff-4 the first seven took about four hours on 10 threads and left 2,726
-# violations; once the first passes leave a few hundred, each later pass takes minutes. The routed
-# database and any violations left go to sign-off as they stand.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
+# make signoff fits a working day. Each pass took 20 to 30 minutes on 11 threads (run top-signoff-5),
+# and the count fell from 20,835 after the first to 5,588 after the second, against 23,858 and
+# 7,657 in run top-signoff-4. The routed database and any violations left go to sign-off as they
+# stand.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,57 @@
+Both levels at commit 6fd3b68: a wider band at a lower placement density, and a shift-mode step after the tree
+==============================================================================================================
+
+Made in a clone of the repository at commit 6fd3b68 with its own build folder. The partition's stages and views were copied from the build folder of run top-signoff-4, whose partition inputs are unchanged since, and its sign-off ran again (``make signoff-port``). The top was built from synthesis with the steps of ``make signoff``, one at a time so that each could be judged before the next: ``make place-top-final``, ``make cts-top`` (which now ends with the shift-mode step), ``make grt-top``, ``make route-top`` and ``make final-top``, all with ``NUM_CORES=10`` or ``11``, and then ``make signoff-top`` and ``make signoff-checks``. The verdicts are in the order that ``make signoff`` writes them.
+
+What changed in the top's flow since run top-signoff-4
+------------------------------------------------------
+
+- The band keeps 42 clear rows above and below the SRAM block, 12 more on each side (``BAND_ROUTING_ROWS``). The die is now 333.072 x 235.170 um::
+
+      Outline: partition 82.944 x 86.940 um, gap 0.432 um, strips 1.080 um, band 58.590 um (217 rows, at least 58.440)
+      Outline: die 333.072 x 235.170 um (1.416:1), top area 20639 um2, planned utilization 32.7%
+
+- Global placement aims at a density of 0.40 in place of 0.45 (``PLACE_DENSITY``), and every legalization keeps a site free on each side of a cell (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``). With the wider band alone, at 0.45, the ready queue's corner came out of placement at 41 to 46%, as in run top-signoff-4, and the band's far ends stayed nearly empty: the placer packs to its target wherever the cells' connections pull them. At 0.40 the placer raised the target to the band's fill::
+
+      [INFO GPL-0058] White space area:            14539.191 um^2 (+0.00%)
+      [INFO GPL-0059] Movable instances area:       6114.289 um^2 (+0.00%)
+      [INFO GPL-0063] New Target Density:             0.4205
+
+  and the ready queue's corner (x 70 to 180 um, y 100 to 140 um, in 10 um tiles) came out at 33 to 42%. After the tree and its repair the densest tiles, x 110 to 140 um and y 120 to 130 um, stood at 50 to 55%, against 52 to 60% after global routing in run top-signoff-4; of the 160 um2 of cells in those three tiles, 106.6 um2 are the ready queue's own registers and gates.
+
+- The design repair aims 20% under the slew limit (``SLEW_MARGIN``).
+
+- A step after the tree, ``flow/wlp_top/shift_balance.tcl`` (stage 4_2_shift_balance), sets the shift-mode clock schedule and repairs shift-mode hold; the design document ``doc/clock_schedule.rst`` (section Shift mode) gives what it does and why. On this tree::
+
+      shift_balance: 34 buffers in the scan_clk chains to the partitions
+      shift_balance: 6556 register clock pins below the core_clk root, 103 below the cfg_clk root
+      shift_balance: 5 buffers before the cfg_clk root's scan input, core registers -7.5 ps after the cfg registers at the slow corner
+      shift_balance: worst batch input hold 126.5 ps
+      shift_balance: u_port0 scan_clk, 0 buffers: output hold -96.4 ps, batch input hold 299.6 ps
+      shift_balance: u_port0 scan_clk, 8 buffers: output hold 28.5 ps, batch input hold 161.9 ps
+      shift_balance: u_port3 scan_clk, 0 buffers: output hold 59.8 ps, batch input hold 127.2 ps
+      [INFO RSZ-0046] Found 147 endpoints with hold violations.
+      [INFO RSZ-0032] Inserted 288 hold buffers.
+      worst slack min 10.04
+
+  Earlier versions of the step were tried and stopped, and their outputs discarded. On the tree of run top-signoff-4 (a copy of its 4_1_cts.odb) one buffered the select input of the cfg root mux (A2) in place of its scan input (B1), which moved nothing. On this tree, one measured the partitions through the one long star net that the flow's repair had left: the east partitions' se registers came late for their batch inputs (hold -40.7 to -62.5 ps) and the hold repair began to put 5,152 buffers on those inputs; the next, with a delay before both roots, found that one buffer at a partition pin moved its outputs' hold by 150 to 230 ps, since the star net gave the pins hundreds of picoseconds of slew. Two more stopped on errors in the script. The step now builds its own repeater chains first.
+
+The tree, the shift step and global routing
+-------------------------------------------
+
+The tree and its functional repair::
+
+    Clock balance: core_clk mean 511.4 ps, cfg_clk mean 106.2 ps before
+    Clock balance: 13 buffers at the cfg_clk root, cfg_clk mean 513.8 ps after
+    [INFO RSZ-0032] Inserted 670 hold buffers.
+    tns max -4486.03
+    wns max -20.03
+
+Global routing, with the reserve of run top-signoff-4, had no overflow, and its repair left setup 29.7 ps short on the ``launch_ready`` paths into ``u_launcher.launch_index`` (556 endpoints)::
+
+    Total          4645778        906035           19.50%             0 /  0 /  0
+    [INFO RSZ-0038] Inserted 37 buffers in 23 nets.
+    final |  0 | 325 | 16 | 15 | 2 | +0.0% | -29.665 | -33277.3 | -8529.0 | 556 | u_launcher.launch_index\[195\]$_DFFE_PP_/D
+    [INFO RSZ-0032] Inserted 75 hold buffers.
+
+A shift-mode timing of that database, with parasitics estimated from placement, had no hold miss: the least slack was +14.1 ps at SS (``u_port6/se_rst_n``) and +9.1 ps at FF (``axi_rdata[16]``).
