@@ -55,3 +55,28 @@ Global routing, with the reserve of run top-signoff-4, had no overflow, and its 
     [INFO RSZ-0032] Inserted 75 hold buffers.
 
 A shift-mode timing of that database, with parasitics estimated from placement, had no hold miss: the least slack was +14.1 ps at SS (``u_port6/se_rst_n``) and +9.1 ps at FF (``axi_rdata[16]``).
+
+Detailed routing
+----------------
+
+A first start on 11 threads with the flow's cap at sixteen passes was stopped after its second pass (20,835 and then 5,588 violations, 30 minutes for the second pass), since sixteen passes at that pace would not have left time for sign-off; the cap is now six passes (commit cce4f43), and ``make route-top NUM_CORES=14`` ran again from the global route. The router repeats its counts at another thread count. Its count after each pass, against run top-signoff-4::
+
+    pass          0       1       2       3       4       5       6
+    run 5    20,835   5,588   4,595   1,440     967     817
+    run 4    23,858   7,657   6,178   3,607   3,157   2,881   2,726
+
+The passes took 21 to 30 minutes each, 2 hours 45 minutes in all. The 817 violations left (``5_route_drc.rpt``, binned in 10 um tiles) now gather in one tile of the ready queue's corner, with the wiring of VSS (198) and VDD (108), entry clock nets of the ready queue and repair buffers' nets, and a few at the west edge's pins and in the port strips::
+
+    total 817
+    tile x   120-  130 y   120-  130: 334
+    tile x   130-  140 y   120-  130: 85
+    tile x   130-  140 y   130-  140: 59
+    tile x   110-  120 y   120-  130: 32
+    tile x   140-  150 y   130-  140: 23
+    tile x     0-   10 y   120-  130: 19
+    ('Metal Spacing', 'M5') 110
+    ('Lef58EolKeepOut', 'M4') 91
+    ('Metal Spacing', 'M4') 79
+    ('Metal Spacing', 'M3') 74
+
+The flow went on to the top's final database and GDS (``make final-top NUM_CORES=14``). The routed top is ``runs/pictures/wlp_top.png``.

@@ -16,8 +16,8 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -37.9 ps routed, in the ready queue's corner of the band (142 endpoints); `launch_ready`, the write loop and the outputs pass | port-hold-1, top-signoff-4 |
-| hold slack, SS and FF | 0 ps | +4.9 ps | func -1.2 ps at FF (2 endpoints); shift -69.9 ps at SS from `core_rst_n` to the reset synchronizer (6 endpoints); shift output hold -190.4 ps at `batch0_ready` (38 outputs); the batch inputs pass at the partition pins | port-hold-1, top-signoff-4 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -81.9 ps routed, `u_ready_queue.read_pointer` to the head registers, whose gated clock arrives 107 ps before the pointer's (406 endpoints); -37.9 ps in run top-signoff-4 | port-hold-1, top-signoff-5 |
+| hold slack, SS and FF | 0 ps | +4.9 ps | func -2.5 ps at FF (2 endpoints); shift -12.7 ps at SS from `cfg_rst_n` to the cfg reset synchronizer (6 endpoints) and -12.8 ps at FF from `launch_ready` (5); every output passes hold in shift mode, against -190.4 ps at `batch0_ready` in run top-signoff-4 | port-hold-1, top-signoff-5 |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | top-signoff-4, CI |
 | utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 39.9% routed, with 60 rows kept for wiring past the SRAMs | top-signoff-4, own check |
@@ -27,8 +27,8 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | skew per domain | at most 100 ps | 17.1 ps core_clk, 19.8 ps se_clk | core_clk 146.5 ps at SS and 107.7 ps at FF, through the partitions; cfg_clk 4.7 ps; sign-off's port skew passes | top-signoff-4, own check |
 | core_clk insertion | under 595 ps | 175.6 ps inside the partition | 644.0 ps at SS from the port to the latest sink, through the partitions | top-signoff-4, own check |
 | hold buffers | under 8% of cell area | 4.36% | 1.33% routed | top-signoff-4, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 1.89% (13.2 mV), with the M6 VDD strap along the north port strip; 2.08% summed (own check passes) | top-signoff-4 |
-| DRC and LVS | clean | clean | 2,101 router violations, most of them in the ready queue's corner of the band; 16 of 19 deck rule items fail (307 markers); LVS 86 shorts | top-signoff-4 |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | VSS 3.13% (21.9 mV) in the south edge's bottom row east of x 200 um, against 1.89% (VDD) in run top-signoff-4 | top-signoff-5 |
+| DRC and LVS | clean | clean | 677 router violations at sign-off (817 after the router's sixth pass), most of them in one 10 um tile of the ready queue's corner of the band; 12 of 15 deck rule items fail; LVS 44 shorts | top-signoff-5 |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 21 checks pass; structure, slack, clocks, electrical fail, and ir and record on their records only; routing, drc and lvs open | top-signoff-4 |
 
 ## Using the repository
@@ -39,7 +39,7 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each (`build/signoff/wlp_port`, `build/signoff/wlp_top`) and then the project's own checks, and writes the verdicts to `build/signoff/verdicts.txt` |
 | `make place-port`, `make final-port` | the partition through placement, or to routed GDS |
 | `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
-| `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before |
+| `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode) |
 | `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
 
 The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder.
