@@ -80,3 +80,75 @@ The passes took 21 to 30 minutes each, 2 hours 45 minutes in all. The 817 violat
     ('Metal Spacing', 'M3') 74
 
 The flow went on to the top's final database and GDS (``make final-top NUM_CORES=14``). The routed top is ``runs/pictures/wlp_top.png``.
+
+Sign-off
+--------
+
+The partition (``make signoff-port``, 4 threads), with the same figures as run top-signoff-4::
+
+    SIGNOFF PASS wlp_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top (``make signoff-top SIGNOFF_THREADS=12``, 35 minutes)::
+
+    FAIL  structure    7 of 9 items passed, 44 s
+            fail pending/undriven: nothing fails under the pending row wlp_top:structure:undriven: remove the row
+            fail pending/drivers: nothing fails under the pending row wlp_top:structure:drivers: remove the row
+    OPEN  electrical   9 of 13 items passed, 185 s
+            fail slew/func/SS: 5 pins over; worst u_core_clock_mux.root_mux/A2 0.4975 ns (at most 0.32), u_core_clock_mux.select_inverter/Y 0.4836 ns (at most 0.32)
+    FAIL  slack        31 of 37 items passed, 190 s
+            fail pending/output_hold/*: nothing fails under the pending row wlp_top:slack:output_hold/*: remove the row
+            fail setup/func/SS: -0.081879 ns (at least 0), u_ready_queue.read_pointer[5]$_SDFFE_PN0P_/QN to u_ready_queue.head_node_id[6]$_DFF_P_/D; 406 of 17042 endpoints miss, by 3.99 ns in all
+            fail hold/func/FF: -0.0025 ns (at least 0), u_launcher.read_lanes[27]$_DFF_P_/QN to u_launcher.skid_lanes[27]$_DFFE_PN_/D; 2 of 17022 endpoints miss, by 0.003935 ns in all
+            fail hold/shift/SS: -0.012722 ns (at least 0), cfg_rst_n to u_cfg_reset.stage1$_DFF_P_/D; 6 of 17024 endpoints miss, by 0.01994 ns in all
+            fail hold/shift/TT: -0.009799 ns (at least 0), launch_ready to u_launcher.skid_valid$_SDFFE_PP0P_/D; 2 of 17024 endpoints miss, by 0.01789 ns in all
+            fail hold/shift/FF: -0.012848 ns (at least 0), launch_ready to u_launcher.skid_valid$_SDFFE_PP0P_/D; 5 of 17024 endpoints miss, by 0.02591 ns in all
+    OPEN  lvs          6 of 7 items passed, 352 s
+            fail shorts: 44 shorts: VSS to axi_awaddr[8] to axi_awvalid to axi_rdata[13], VDD to _04240_ to _08962_ to _22843_, ...
+    OPEN  routing      4 of 32 items passed, 739 s
+    FAIL  ir           1 of 2 items passed, 877 s
+            fail drop/VSS: 3.1344 % (at most 1.9), 21.9 mV at input2218 (332.019, 0.27)
+    OPEN  drc          3 of 15 items passed, 1337 s
+    OPEN  clocks       11 of 13 items passed, 2076 s
+            fail slew/func/TT: 129.79 ps (at most 60), u_launcher.return_slot[0]$_DFF_P_/CLK; 335 of 6659 pins over
+    FAIL  record       12 of 16 items passed, 0 s
+    figures: bench_records_per_cycle=8 synth_cells=25764 die_area_um2=78329 core_area_um2=78149 cell_area_um2=5029.5 wire_length_um=5.2235e+05 power_mw=104.85 period_ns=0.94 setup_slack_ns=-0.081879 hold_slack_ns=-0.012848 timed_endpoints=35296 exceptions=8 excepted_endpoints=40 max_delays_ns=0.8
+    SIGNOFF FAIL wlp_top (not signed off): 21 passed; failed: structure, ir, slack, record; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Structure fails only on the pending rows of the port buffers, which now keep each port on its own net: the rows are gone. Record fails on the figures of run top-signoff-4 in ``runs/signoff.csv``, which now holds these. Shift-mode output hold passes in every corner (-190.4 ps at SS in run top-signoff-4), and shift-mode hold misses by 12.8 ps at most (-69.9 ps). The setup path runs from the read pointer, clocked at 554.4 ps, through the read mux to a head register, clocked through the head gate at 447.6 ps after the next edge; the mux itself takes 880 ps. The VSS drop above 1.9% lies only in the bottom row along the south edge, x 200 to 333 um.
+
+The project's checks
+--------------------
+
+``make -j4 verdict-flat-timing verdict-checks-top verdict-channels-top verdict-flat-timing-case`` after the top's sign-off, and ``make -j1 verdict-checks-port verdict-checks-cases`` beside the router. The verdicts file::
+
+    commit 6fd3b68
+    PASS signoff wlp_port
+    FAIL checks-port
+    PASS checks-cases
+    FAIL signoff wlp_top
+    PASS channels-top
+    PASS flat-timing-case
+    FAIL checks-top
+
+Their figures on the top::
+
+    PASS xprop wlp_top: 0 unknown or wrong control outputs in 3071 samples
+    PASS scan_sim wlp_top: 37 chains, 49467 flops, ... every pattern arrived
+    FAIL utilization wlp_top: 35.7% (target 52 +/- 2)
+    PASS channels wlp_top: widest of 6 channels 0.43 um (at most 12)
+    PASS slvt wlp_top: 10.1% of 31377 cells (at most 32%)
+    PASS hold_buffers wlp_top: 1.50% of 5029.5 um2 of cells (1033 buffers, 75.6 um2; at most 8%)
+    FAIL clock_tree wlp_top func slow: core_clk skew 107.4 ps over 100; core_clk skew 107.4 ps, core_clk insertion 594.0 ps, cfg_clk skew 4.6 ps, se_clk0 skew 19.8 ps, ...
+    PASS clock_tree wlp_top func fast: core_clk skew 79.6 ps, core_clk insertion 355.1 ps, cfg_clk skew 3.7 ps, ...
+    FAIL ir_drop: 3.309% on VSS (under 3%)
+    FAIL flat_timing wlp_top func slow: setup WNS -278.5 ps TNS -426966.0 ps with 2310 failing endpoints, hold WNS -8.7 ps with 2 failing, 0 unconstrained endpoints
+    FAIL flat_timing wlp_top func fast: setup WNS 98.3 ps TNS 0.0 ps with 0 failing endpoints, hold WNS -8.2 ps with 4 failing, 0 unconstrained endpoints
+
+The partition's checks gave the figures of run top-signoff-4 (utilization 54.4% fails). Flat timing now reads the top's parasitics against its netlist. Per clock at SS::
+
+    flat_timing: core_clk     setup WNS -81.9 TNS -1029.7 ps (30 failing), hold WNS -8.7 ps (2 failing)
+    flat_timing: cfg_clk      setup WNS 383.3 TNS 0.0 ps (0 failing), hold WNS 34.8 ps (0 failing)
+    flat_timing: se_clk0      setup WNS -269.3 TNS -52251.8 ps (285 failing), hold WNS 28.0 ps (0 failing)
+    flat_timing: se_clk7      setup WNS -278.5 TNS -54866.4 ps (285 failing), hold WNS 19.7 ps (0 failing)
+
+The core_clk figure equals sign-off's. The se domains' misses are not seen by the partition's own sign-off (+6.8 ps) or by the top's on the partition's views; in the flat view the batch inputs' budgets count from the se registers' mean arrival, where the top, which has no register on ``se_clk``, counts from the ideal edge. This is not yet settled.
