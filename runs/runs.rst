@@ -215,3 +215,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 2,726
      - -
      - ``top_signoff_4.rst``
+   * - top-signoff-5
+     - both
+     - cce4f43
+     - partition: whole sign-off, SIGNOFF PASS; top: wider band at placement density 0.40, shift-mode step after the tree, routed with 817 violations left after six passes, GDS, whole sign-off, SIGNOFF FAIL (21 checks pass)
+     - -81.9
+     - -3,990
+     - -12.8
+     - 0
+     - 817
+     - 5,029.5
+     - ``top_signoff_5.rst``
