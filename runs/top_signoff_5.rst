@@ -129,6 +129,7 @@ The project's checks
     PASS channels-top
     PASS flat-timing-case
     FAIL checks-top
+    FAIL flat-timing
 
 Their figures on the top::
 
@@ -143,6 +144,8 @@ Their figures on the top::
     FAIL ir_drop: 3.309% on VSS (under 3%)
     FAIL flat_timing wlp_top func slow: setup WNS -278.5 ps TNS -426966.0 ps with 2310 failing endpoints, hold WNS -8.7 ps with 2 failing, 0 unconstrained endpoints
     FAIL flat_timing wlp_top func fast: setup WNS 98.3 ps TNS 0.0 ps with 0 failing endpoints, hold WNS -8.2 ps with 4 failing, 0 unconstrained endpoints
+    FAIL flat_timing wlp_top shift slow: setup WNS 4229.8 ps TNS 0.0 ps with 0 failing endpoints, hold WNS -101.4 ps with 92 failing, 0 unconstrained endpoints
+    FAIL flat_timing wlp_top shift fast: setup WNS 4547.2 ps TNS 0.0 ps with 0 failing endpoints, hold WNS -48.0 ps with 405 failing, 0 unconstrained endpoints
 
 The partition's checks gave the figures of run top-signoff-4 (utilization 54.4% fails). Flat timing now reads the top's parasitics against its netlist. Per clock at SS::
 
@@ -151,4 +154,4 @@ The partition's checks gave the figures of run top-signoff-4 (utilization 54.4% 
     flat_timing: se_clk0      setup WNS -269.3 TNS -52251.8 ps (285 failing), hold WNS 28.0 ps (0 failing)
     flat_timing: se_clk7      setup WNS -278.5 TNS -54866.4 ps (285 failing), hold WNS 19.7 ps (0 failing)
 
-The core_clk figure equals sign-off's. The se domains' misses are not seen by the partition's own sign-off (+6.8 ps) or by the top's on the partition's views; in the flat view the batch inputs' budgets count from the se registers' mean arrival, where the top, which has no register on ``se_clk``, counts from the ideal edge. This is not yet settled.
+The core_clk figure equals sign-off's. The se domains' misses are not seen by the partition's own sign-off (+6.8 ps) or by the top's on the partition's views; in the flat view the batch inputs' budgets count from the se registers' mean arrival, where the top, which has no register on ``se_clk``, counts from the ideal edge. The shift-mode hold misses lie at the batch inputs' registers inside the partitions (``batch2_index[127]`` to ``u_port2/u_batch_in.write_data[127]``, -101.4 ps at SS). Sign-off takes each clock's mean arrival over the top's own registers, and the flat script's mean also counts the partitions' registers, which would move the batch ports' budgets by about the partitions' se insertion. That cause is reasoned from these figures and not yet confirmed in the script.

@@ -61,7 +61,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 - VSS drops 3.13% at sign-off in the bottom row along the south edge east of x 200 um, where the die is now 235.17 um tall; the summed drop over the levels is 3.31% against 3% (run top-signoff-5). The rest of both rails stays under 1.9%. The grid's connection of that row has not yet been traced.
 - Clock-pin slew at TT is 129.8 ps at the launcher's `return_slot` registers (at most 60), 335 of 6,659 clock pins over (run top-signoff-5), and the core root mux's select input sees 497.5 ps of slew at SS from its select inverter, which the flow keeps as mapped (5 pins over the 320 ps limit).
 - Hold: -2.5 ps at FF in the functional mode (2 endpoints); in shift mode -12.7 ps at SS from `cfg_rst_n` to the cfg reset synchronizer and -12.8 ps at FF from `launch_ready` to `u_launcher.skid_valid` (run top-signoff-5), where the shift step had left +10.0 ps on estimated parasitics.
-- Flat timing across the levels now runs (run top-signoff-5): core_clk matches sign-off (setup -81.9 ps, hold -8.7 ps at SS), but every partition's se domain misses setup by 269 to 279 ps in the flat view, which the partition's own sign-off (+6.8 ps) and the top's, on the partition's views, do not show. The port budgets of the batch inputs count from the se registers' mean arrival in the flat view and from the ideal edge at the top, where no top register takes `se_clk`; which of the two the batch interface means has not yet been settled.
+- Flat timing across the levels now runs (run top-signoff-5): core_clk matches sign-off (setup -81.9 ps at SS, hold -8.7 ps at SS and -8.2 ps at FF), but every partition's se domain misses setup by 269 to 279 ps at SS, and shift-mode hold misses by 101.4 ps at SS (92 endpoints) and 48.0 ps at FF (405), at the batch inputs' registers inside the partitions. Neither the partition's sign-off nor the top's on the partition's views shows these. Sign-off takes each clock's mean arrival over the top's own registers, and the flat script's mean also counts the partitions' registers, which would move the batch ports' budgets by about the partitions' se insertion; that cause is reasoned from the figures and not yet confirmed in `checks/flat_timing.tcl`.
 - The core_clk tree across the levels has 107.4 ps of skew at SS (at most 100) and 79.6 ps at FF, and an insertion of 594.0 ps at SS, just under the 595 ps limit (run top-signoff-5; 146.5 ps and 644.0 ps in run top-signoff-4).
 - The top's utilization is 35.7% of the top's area (run top-signoff-5), not 52%: the band keeps 42 rows free above and below the SRAM block, over which only M6 runs horizontally, and more rows lowered the density that the placer could reach. A floorplan with the SRAMs out of the band's through-path would give the area back. The partition's utilization is 54.4%, over the own check's bound of 54%: the delay cells that hold its batch inputs from the `se_clk` pin added 49 um2 (run port-hold-1).
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,764 synthesized cells at 16 (the value built, run top-signoff-4), against about 19,000 planned. The partition has 20,213 against about 23,000 planned. Nothing was added or removed to move either count.
