@@ -44,6 +44,8 @@ Partition ``core_clk`` pins        317.8 to 376.6 ps 183.7 to 215.8 ps before th
 SRAM clock pins                    475.6 to 503.2 ps 268.5 to 281.6 ps estimates
 ================================== ================= ================= =====================================================
 
+After the tree of run top-signoff-5, on the wider band, the ``core_clk`` register mean was 511.4 ps at SS and 293.8 ps at FF, and 13 root buffers brought the ``cfg_clk`` mean to 513.8 ps at SS. On its routed layout the own clock-tree check gives 107.4 ps of ``core_clk`` skew at SS and 79.6 ps at FF, and an insertion of 594.0 ps at SS through the partitions.
+
 With ICGx1 gates (trial of run top-cts-2) the SRAM pins arrived at 516.5 to 547.4 ps, but each gate drove its pin's 25 fF in 191.5 ps with 382 ps of slew, so the gates themselves were clocked at 323.7 to 350.6 ps and checked their enables there; the write loop missed setup by 40.4 ps at bank 7's write gate. After the tree of run top-route-4 the register mean was 524.2 ps at SS.
 
 The tree of the spread placement on the earlier RTL (run top-route-3) had a register mean of 497.8 ps at SS and 285.4 ps at FF, its SRAM clock pins at 481.8 to 498.7 ps, and its partition pins at 313.4 to 360.3 ps. The routed top of that run measured a port skew of 161.8 ps at SS for ``core_clk`` (run top-signoff-1): the launch registers, which then hung below the launch clock gate, were clocked at 697.4 ps against a mean of 535.6 ps. Since commit 54d8656 those registers have load enables and hang on the tree like any other register. The own clock-tree check on that routed top reports 363.3 ps of skew at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them; the flow now moves that gate before the tree.
