@@ -83,7 +83,8 @@ proc plain {name} {
   string map {\\ {}} $name
 }
 
-# Mean latency at the slow corner over a set of register clock pins, from the helper's latencies
+# Mean latency at the slow corner over a set of register clock pins, from the latencies that the
+# port-budget procedures of /opt/signoff/sdc.tcl measure
 proc mean_latency {latencies pins} {
   set sum 0.0
   set count 0
