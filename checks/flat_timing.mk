@@ -34,8 +34,9 @@ flat-timing-self-test:
 	@$(call flat_modes,self_test_,FLAT_SELF_TEST=1)
 
 # Bad inputs: a partition folder without parasitics, the top's SPEF read into every partition copy,
-# and a setup uncertainty that no core_clk path meets. The last runs on the partition alone, which
-# passes without it, so that its failure comes from the case.
+# a setup uncertainty that no core_clk path meets, and batch inputs counted from the mean se_clk
+# arrival instead of the pin. The uncertainty case runs on the partition alone, which passes without
+# it, so that its failure comes from the case.
 FLAT_CASE_DIR = $(CHECKS_DIR)/cases/flat_timing
 
 flat-timing-case:
@@ -50,3 +51,5 @@ flat-timing-case:
 	  FLAT_PORT_DIR=$(FLAT_CASE_DIR)/top_spef FLAT_WORK_DIR=$(FLAT_CASE_DIR)/work),top_spef/parasitics/SS.spef is extracted from wlp_top)
 	$(call expect_failure,flat_timing_uncertainty,$(call flat_run,func,slow,FLAT_SELF_TEST=1 \
 	  FLAT_CASE=$(CHECK_CASES)/flat_timing_uncertainty.tcl FLAT_WORK_DIR=$(FLAT_CASE_DIR)/work),setup WNS -)
+	$(call expect_failure,flat_timing_batch_mean,$(call flat_run,func,slow,\
+	  FLAT_CASE=$(CHECK_CASES)/flat_timing_batch_mean.tcl FLAT_WORK_DIR=$(FLAT_CASE_DIR)/work),not timed from their se_clk pin)

@@ -251,15 +251,92 @@ if {[llength $missing_parasitics]} {
 # Hold scan_en constant in both modes, as sign-off does
 unset -nocomplain ::env(SCAN_EN_FREE)
 
+# Find the clock entries of the partition copies and the SRAMs
+# Sign-off reads both as macros, whose registers no port budget counts. Flat, their registers would
+# join each clock's mean arrival and move the budgets (se_clk by the partition's whole se insertion),
+# so these cells are disabled while the constraints are read and restored before timing.
+set entry_cells {}
+foreach copy $copies {
+  foreach clock_pin {core_clk se_clk scan_clk} {
+    set pin [sta::find_pin $copy/$clock_pin]
+    if {$pin eq "NULL"} {
+      stop "$copy has no pin $clock_pin"
+    }
+    set entries 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set load [$iterator next]
+      if {[$load is_hierarchical] || ![$load is_load] || ![string match $copy/* [get_full_name $load]]} continue
+      lappend entry_cells [$load instance]
+      incr entries
+    }
+    $iterator finish
+    if {!$entries} {
+      stop "$copy/$clock_pin reaches no cell inside $copy"
+    }
+  }
+}
+
+# Take each SRAM's register clock at its driver, which must drive that pin alone
+set srams {}
+if {!$self_test} {
+  set srams [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram] {
+    if {![get_property $pin is_register_clock]} continue
+    set drivers {}
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_hierarchical]} continue
+      if {[$other is_driver]} {
+        lappend drivers [$other instance]
+      } elseif {[$other is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+    if {[llength $drivers] != 1 || $loads != 1} {
+      stop "[get_full_name $pin] shares its clock net, so the SRAM cannot be left out of the clock means"
+    }
+    lappend entry_cells {*}$drivers
+  }
+}
+if {!$self_test} {
+  puts "$check: [llength $entry_cells] clock entries of [llength $copies] partition copies and [llength $srams] SRAMs\
+    disabled while the constraints are read"
+}
+
 # Read the mode's constraints with the clock tree built, so that every clock is propagated
 set ::clock_tree_built 1
 cd $project
+if {[llength $entry_cells]} {
+  set_disable_timing $entry_cells
+}
 read_step "reading [file tail $sdc]" {
   source $sdc
 }
 
+# Report the mean arrival that each clock's port budgets count from
+foreach clock [all_clocks] {
+  set mean [mean_clock_arrival [get_name $clock]]
+  if {$mean == 0.0} {
+    puts "$check: [get_name $clock] reaches no register of $level's own, so its ports count from the pin"
+  } else {
+    puts [format "%s: %s port budgets count from %.1f ps, the mean arrival at %s's own registers" \
+      $check [get_name $clock] $mean $level]
+  }
+}
+
+# Restore the clock entries
+if {[llength $entry_cells]} {
+  unset_disable_timing $entry_cells
+}
+
 # Bound the crossings inside the partitions
-# Apply the partition SDC's exceptions between each se_clkN and core_clk, since flat these clocks
+# Apply the partition SDC's exceptions between its se and core domains, since flat these domains
 # meet inside u_portN and the top's SDC has none for them.
 if {!$self_test && $mode eq "func"} {
   puts "$check: bounding the crossings between se_clk0 to se_clk7 and core_clk"
@@ -286,7 +363,50 @@ if {!$self_test && $mode eq "func"} {
     set_false_path -hold -from $core_clock -to $se_clock
   }
 } elseif {!$self_test} {
-  puts "$check: scan_clk alone clocks both sides of every partition in shift mode, so no crossing is bounded"
+  puts "$check: bounding the crossings between the se and core registers of every partition under scan_clk"
+
+  # Find each copy's se registers as those that lose scan_clk when its se root mux is disabled
+  set clocked [dict create]
+  foreach register [all_registers -clock scan_clk -cells] {
+    dict set clocked [get_full_name $register] $register
+  }
+  set muxes [lmap copy $copies {
+    set mux [sta::find_instance $copy/u_se_clock_mux.root_mux]
+    if {$mux eq "NULL"} {
+      stop "$copy has no se root mux u_se_clock_mux.root_mux"
+    }
+    set mux
+  }]
+  set_disable_timing $muxes
+  set still [dict create]
+  foreach register [all_registers -clock scan_clk -cells] {
+    dict set still [get_full_name $register] 1
+  }
+  unset_disable_timing $muxes
+
+  # Bound the crossings as the partition's shift constraints do
+  # Paths between the domains keep the 800 ps bound without hold, since every flop shifts from SI in
+  # this mode and no chain crosses between the domains.
+  foreach copy $copies {
+    set se_registers {}
+    set core_registers {}
+    dict for {register_name register} $clocked {
+      if {![string match $copy/* $register_name]} continue
+      if {[dict exists $still $register_name]} {
+        lappend core_registers $register
+      } else {
+        lappend se_registers $register
+      }
+    }
+    if {![llength $se_registers] || ![llength $core_registers]} {
+      stop "$copy has [llength $se_registers] se and [llength $core_registers] core registers under scan_clk"
+    }
+    puts "$check: $copy has [llength $se_registers] se and [llength $core_registers] core registers"
+    set_max_delay 800 -ignore_clock_latency -from $se_registers -to $core_registers
+    set_max_delay 800 -ignore_clock_latency -from $core_registers -to $se_registers
+    set_false_path -hold -from $se_registers -to $core_registers
+    set_false_path -hold -from $core_registers -to $se_registers
+  }
 }
 
 # Apply a test case to the constrained design
@@ -294,6 +414,39 @@ if {$case ne ""} {
   read_step "applying [file tail $case]" {
     source $case
   }
+}
+
+# Require every record-batch port to count from the se_clk edge at its pin
+# Each shader engine sends its se_clk with its batches, so no register's clock arrival may move these
+# budgets. Read the delays back from the constraints as written, which name any reference pin.
+if {!$self_test && $mode eq "func"} {
+  set written $work_dir/constraints_${mode}_$corner.sdc
+  write_sdc -no_timestamp $written
+  set channel [open $written]
+  set constraints [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set timed [dict create]
+  set astray {}
+  foreach line [split $constraints \n] {
+    if {![regexp {^set_(?:input|output)_delay } $line]} continue
+    if {![regexp {\[get_ports \{([^\}]*)\}\]} $line -> ports]} continue
+    foreach port $ports {
+      if {![regexp {^batch(\d+)_} $port -> number]} continue
+      dict incr timed $port
+      if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $line -> clock] || $clock ne "se_clk$number" ||
+          [string match {*-reference_pin*} $line]} {
+        lappend astray "$port ($line)"
+      }
+    }
+  }
+  set batch_ports [lmap port [get_ports batch*] { get_full_name $port }]
+  set untimed [lmap port $batch_ports { if {[dict exists $timed $port]} continue; set port }]
+  if {[llength $astray] || [llength $untimed]} {
+    puts "FAIL $name: [llength $astray] delays on record-batch ports are not timed from their se_clk pin and\
+      [llength $untimed] ports have none, the first: [lindex [concat $astray $untimed] 0]"
+    exit 1
+  }
+  puts "$check: [llength $batch_ports] record-batch ports timed from their se_clk pin"
 }
 
 # Time every clock as built, with recovery, removal and clock-gating checks

@@ -53,21 +53,22 @@ set_load 2.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Record-batch ports: 45% of the port's se_clk period outside, both ways
+# Each shader engine sends its se_clk with its batches, so these ports count from the se_clk edge at
+# the pin, with no reference pin, at this level and in flat timing alike.
 set batch_delay [expr {0.45 * $se_period}]
 for {set port 0} {$port < 8} {incr port} {
-  set se_outside [at_mean_arrival se_clk$port]
   set batch_inputs [get_ports [list batch${port}_valid batch${port}_node_id* batch${port}_lane_mask* batch${port}_index*]]
-  set_input_delay {*}$se_outside -max $batch_delay $batch_inputs
-  set_input_delay {*}$se_outside -min 0 $batch_inputs
-  set_output_delay {*}$se_outside -max $batch_delay [get_ports batch${port}_ready]
-  set_output_delay {*}$se_outside -min 0 [get_ports batch${port}_ready]
+  set_input_delay -clock se_clk$port -max $batch_delay $batch_inputs
+  set_input_delay -clock se_clk$port -min 0 $batch_inputs
+  set_output_delay -clock se_clk$port -max $batch_delay [get_ports batch${port}_ready]
+  set_output_delay -clock se_clk$port -min 0 [get_ports batch${port}_ready]
 }
 
 # Each partition clocks its batch registers about 210 ps after se_clk reaches its pin, while these
-# inputs count from the se_clk edge at the top's pins, which have no register behind them. The
-# partition holds its batch inputs itself, counted from its se_clk pin (run port-hold-1: +105.3 ps
-# at SS and +29.1 ps at FF at the partition pins of a routed top), so the top's flow does not
-# repair that hold; closing it at the top took about 4,800 buffers and still missed by 80 ps.
+# inputs count from the se_clk edge at the top's pins. The partition holds its batch inputs itself,
+# counted from its se_clk pin (run port-hold-1: +105.3 ps at SS and +29.1 ps at FF at the partition
+# pins of a routed top), so the top's flow does not repair that hold; closing it at the top took
+# about 4,800 buffers and still missed by 80 ps.
 # Sign-off reads these constraints without the exception and times that hold in full.
 if {[info exists ::env(DEFER_BATCH_HOLD)] && $::env(DEFER_BATCH_HOLD)} {
   set_false_path -hold -from [get_ports {batch*_valid batch*_node_id* batch*_lane_mask* batch*_index*}]
