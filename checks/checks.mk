@@ -51,7 +51,7 @@ SCAN_PORT := python3 checks/scan_sim.py --level wlp_port --chains 4 \
 .PHONY: utilization-port utilization-top utilization-case channels-top channels-case
 .PHONY: slvt-port slvt-top slvt-case hold-buffers-port hold-buffers-top hold-buffers-case
 .PHONY: clock-slew-port clock-slew-top clock-slew-case clock-tree-port clock-tree-top clock-tree-case
-.PHONY: clock-tree-port-placed ir-drop ir-drop-case checks-port checks-top checks-cases
+.PHONY: clock-tree-port-placed ir-drop ir-drop-case sram-power sram-power-case checks-port checks-top checks-cases
 
 # Scan shift through every chain
 scan-sim-port:
@@ -157,13 +157,26 @@ ir-drop-case:
 	$(call expect_failure,ir_drop_sum,python3 checks/ir_drop.py --limit $(IR_LIMIT) \
 	  --report $(CHECK_CASES)/ir_drop/wlp_port/report.json --report $(CHECK_CASES)/ir_drop/wlp_top/report.json,3.050% on VDD)
 
+# Launch-buffer SRAM power at full rate, from the workload run's activity and the flow's own SRAM Liberty
+sram_lib = $$(MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/wlp_top/config.mk \
+	WORK_HOME=$(CHECKS_DIR)/wlp_top/flow print-SRAM_LIB | sed 's/^[^:]*: //')
+
+sram-power:
+	python3 checks/sram_power.py --liberty "$(sram_lib)" --work $(CHECKS_DIR)/sram_power
+
+sram-power-case:
+	$(call expect_failure,sram_power_double_pulses,python3 checks/sram_power.py --liberty "$(sram_lib)" \
+	  --work $(CHECKS_DIR)/cases/sram_power --activity $(CHECK_CASES)/sram_power_double_pulses.txt,limit. bank [0-7] 3\.[0-9]* mW)
+	$(call expect_failure,sram_power_no_liberty,python3 checks/sram_power.py --liberty $(CHECK_CASES)/missing.lib \
+	  --work $(CHECKS_DIR)/cases/sram_power --activity $(CHECK_CASES)/sram_power_double_pulses.txt,no Liberty file)
+
 include checks/flat_timing.mk
 
 # Groups
 checks-port: scan-sim-port utilization-port slvt-port hold-buffers-port clock-slew-port clock-tree-port
 
 checks-top: xprop scan-sim-top utilization-top channels-top slvt-top hold-buffers-top clock-slew-top clock-tree-top \
-	ir-drop
+	ir-drop sram-power
 
 checks-cases: scan-sim-port-case xprop-case utilization-case channels-case slvt-case hold-buffers-case \
-	clock-slew-case clock-tree-case clock-tree-port-placed ir-drop-case
+	clock-slew-case clock-tree-case clock-tree-port-placed ir-drop-case sram-power-case
