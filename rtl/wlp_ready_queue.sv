@@ -26,11 +26,11 @@ module wlp_ready_queue
   logic [ENTRY_BITS-1:0]            read_entry;
   logic                             stored;
   logic                             load_head;
+  logic                             head_enable;
   logic                             head_clk;
 
-  // Decode the pointers
+  // Decode the write pointer
   assign write_select = {SLOTS{push_valid}} & (SLOTS'(1) << write_pointer[SLOT_WIDTH-1:0]);
-  assign read_select = SLOTS'(1) << read_pointer[SLOT_WIDTH-1:0];
 
   // Write each entry on its own gated clock
   for (genvar entry = 0; entry < SLOTS; entry++) begin : g_entry
@@ -51,7 +51,7 @@ module wlp_ready_queue
     assign entries[entry] = entry_data;
   end
 
-  // Read through an AND-OR mux on the decoded pointer
+  // Read through an AND-OR mux on the one-hot select
   always_comb begin
     read_entry = '0;
     for (int entry = 0; entry < SLOTS; entry++) begin
@@ -66,22 +66,37 @@ module wlp_ready_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       head_valid <= 1'b0;
     end else begin
       if (push_valid) write_pointer <= write_pointer + 1'b1;
-      if (load_head) read_pointer <= read_pointer + 1'b1;
       if (~head_valid | pop) head_valid <= stored;
     end
   end
 
+  // Clock the read pointers with the head register, to keep the read mux within one clock branch.
+  // Open the gate during reset as well, so that the pointers take their reset values. The head
+  // then loads stale entries, which head_valid low marks as empty.
+  assign head_enable = load_head | ~rst_n;
+
   wlp_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load_head),
+    .enable      (head_enable),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
+  // Advance both read pointers on every head load
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_select <= SLOTS'(1);
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
+      read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
+    end
+  end
+
+  // Load the head
   always_ff @(posedge head_clk) begin
     {head_slot, head_node_id, head_count} <= read_entry;
   end
