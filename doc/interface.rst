@@ -60,7 +60,7 @@ Every accepted record is launched exactly once, in a wave of its own batch's nod
 
 Records of several ports with the same node may share a wave, and their interleaving is free.
 
-A full wave reaches the launch port at most 6 ``core_clk`` cycles after the cycle in which its last record is written to the launch buffer, while ``launch_ready`` stays high.
+While ``launch_ready`` stays high, a wave is taken at the launch port by the later of two ``core_clk`` edges: the sixth edge after the edge that completes it, and the edge after the one that takes the wave queued ahead of it. A full wave is completed by the edge that writes its last record into the launch buffer, and a partial wave by the edge at which a timeout flush or an eviction closes it. Waves are launched in the order in which they are completed, so a backlog left by back-pressure drains at one wave per cycle, and a wave that finds no backlog is taken within six cycles. If a wave is still waiting at an edge at which ``launch_ready`` is low, its six edges count from the last such edge.
 
 A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64`` core cycles while ``launch_ready`` is high.
 
