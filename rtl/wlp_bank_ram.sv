@@ -33,9 +33,11 @@ module wlp_bank_ram
     .gated_clk   (read_clk)
   );
 
-  // Widen the lane mask to one bit per data bit
+  // Widen the lane mask to one bit per data bit. The mask stays high while the bank is not written,
+  // because the macro draws energy on every transition of its input pins, and a mask that fell after
+  // each write cost 0.44 mW of its 2.25 mW at full rate.
   for (genvar lane = 0; lane < BANK_LANES; lane++) begin : g_mask
-    assign bit_mask[lane*INDEX_WIDTH +: INDEX_WIDTH] = {INDEX_WIDTH{write_mask[lane]}};
+    assign bit_mask[lane*INDEX_WIDTH +: INDEX_WIDTH] = {INDEX_WIDTH{write_mask[lane] | ~write_enable}};
   end
 
   // Hold both enables low in shift mode
