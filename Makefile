@@ -119,3 +119,4 @@ include flow/wlp_top/top.mk
 include checks/checks.mk
 include signoff.mk
 include ci.mk
+include flow/views/views.mk

@@ -15,7 +15,8 @@ endef
 
 .PHONY: signoff signoff-port signoff-top signoff-checks
 
-# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks
+# Rebuild both levels to GDS, run the sign-off command on each, write the hand-off views, then the
+# project's own checks
 signoff:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_LOG)
@@ -23,6 +24,7 @@ signoff:
 	$(MAKE) --no-print-directory -j1 final-port
 	$(MAKE) --no-print-directory -j2 signoff-port final-top
 	$(MAKE) --no-print-directory -j1 signoff-top
+	$(MAKE) --no-print-directory -j1 views
 	$(MAKE) --no-print-directory -j1 signoff-checks
 	@echo "signoff: verdicts"
 	@cat $(SIGNOFF_LOG)
@@ -37,7 +39,7 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 	$(call verdict,signoff wlp_top,signoff run signoff/wlp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/wlp_top)
 
 # The project's own checks on the final layouts, then on their bad inputs
-OWN_CHECKS := flat-timing checks-port checks-top channels-top checks-cases flat-timing-case
+OWN_CHECKS := flat-timing checks-port checks-top channels-top checks-cases flat-timing-case views-check views-check-case
 
 # One rule a check, run in order, so that each gets a verdict line of its own. Each check's own
 # parts all run (make -k), so that one miss does not hide the figures of the rest.

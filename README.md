@@ -41,6 +41,7 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
 | `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode) |
 | `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
+| `make views`, `make views-check`, `make views-check-case` | the hand-off views of both levels from their routed layouts, in `build/views/wlp_top/` and `build/views/wlp_port/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, the SDC of each mode and a pin table (`BUILD=` and `VIEWS_OUT=` name other folders); the check of the top's views against its layout and the interface specification, and its run on an abstract with a pin removed and a direction flipped |
 
 The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder.
 
@@ -51,7 +52,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 | `flow/` | flow settings, constraints per mode, floorplan, power grid, scan and clock scripts per level |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, utilization, channels, SLVT, hold buffers, clock slew, clock tree, summed IR drop |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface, design review, clock schedule |
+| `doc/` | plan, interface, design review, clock schedule, integration guide for the chip team |
 | `runs/` | the table of runs, run records and layout pictures |
 
 ## Open items
