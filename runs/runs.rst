@@ -226,3 +226,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 817
      - 5,029.5
      - ``top_signoff_5.rst``
+   * - top-band-1
+     - wlp_top
+     - 0a4a77a
+     - band at 52% (38.88 um), ready-queue region and bank slices, placed and routed globally without a tree
+     - -
+     - -
+     - -
+     - 8,620
+     - -
+     - -
+     - ``top_band_1.rst``
