@@ -24,7 +24,7 @@ module wlp_clock_mux (
 
   wire func_select;
 
-  INVx1_ASAP7_75t_R select_inverter (
+  INVx3_ASAP7_75t_R select_inverter (
     .A(test_mode),
     .Y(func_select)
   );

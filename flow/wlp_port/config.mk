@@ -34,7 +34,9 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.05
 export CORE_MARGIN = 1.08
-export LAYOUT_GROWTH_PCT = 2
+# The tree, hold repair and timing repair add about 7% to the placed cell area. With 2% allowed, the
+# routed partition stood at 54.4% (run port-hold-1).
+export LAYOUT_GROWTH_PCT = 7
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -52,7 +54,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(COMMON_DIR)/clock_wire.tcl
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

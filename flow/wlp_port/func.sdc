@@ -33,14 +33,13 @@ set_load 2.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Allow 45% of the se_clk period outside the record-batch port
-set se_outside [at_mean_arrival se_clk]
+# Allow 45% of the se_clk period outside the record-batch port, counted from the se_clk edge at the
+# pin, since each shader engine sends its se_clk with its batches. The top has no se_clk register to
+# take a mean arrival from, so this partition's insertion comes out of batch_ready's budget, and hold
+# at its batch registers must be met here.
 set batch_delay [expr {0.45 * $se_period}]
-set_output_delay {*}$se_outside -max $batch_delay [get_ports batch_ready]
-set_output_delay {*}$se_outside -min 0 [get_ports batch_ready]
-
-# Count the batch inputs from the se_clk edge at the pin, as the top does. The top has no se_clk
-# register to take a mean arrival from, so hold must be met here against this partition's insertion.
+set_output_delay -clock se_clk -max $batch_delay [get_ports batch_ready]
+set_output_delay -clock se_clk -min 0 [get_ports batch_ready]
 set batch_inputs [get_ports {batch_valid batch_node_id* batch_lane_mask* batch_index*}]
 set_input_delay -clock se_clk -max $batch_delay $batch_inputs
 set_input_delay -clock se_clk -min 0 $batch_inputs
@@ -60,10 +59,10 @@ set se_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set se_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_in [get_ports {scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[2] scan_out[3]}]
-set_input_delay {*}$se_outside -max $batch_delay $se_scan_in
-set_input_delay {*}$se_outside -min 0 $se_scan_in
-set_output_delay {*}$se_outside -max $batch_delay $se_scan_out
-set_output_delay {*}$se_outside -min 0 $se_scan_out
+set_input_delay -clock se_clk -max $batch_delay $se_scan_in
+set_input_delay -clock se_clk -min 0 $se_scan_in
+set_output_delay -clock se_clk -max $batch_delay $se_scan_out
+set_output_delay -clock se_clk -min 0 $se_scan_out
 set_input_delay {*}$core_outside -max $top_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $top_delay $core_scan_out

@@ -45,13 +45,15 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/keep_cells.tcl
 # Floorplan
 export CORE_UTILIZATION = 52
 export PORT_STRIP_ROWS = 4
-# The band keeps 42 clear rows above and below the SRAM block. With 30, global placement reached
-# its floor of 47% on the band's free rows (movable area over white space), and once the tree and
-# the repair had added their buffers the ready queue's corner stood at 52 to 60% against about 40%
-# around it; the detailed router left 2,726 violations there after seven passes (run top-signoff-4).
-# Twelve rows more on each side give the band about 18% more free area, which brings that corner to
-# the density that routed clean elsewhere in the band.
-export BAND_ROUTING_ROWS = 42
+# The band is sized for a utilization of the top's area, with at least four rows above and below the
+# SRAM block. Wiring past the block runs east and west on M6 alone over the SRAMs and over the
+# partitions, which stop at M5. At 52% (a band of 38.9 um) global routing overflowed by 8,620 over
+# the block and the ready queue, and still overflowed after 20 more rounds (run top-band-1). 46%
+# is the tallest band under the die's area ceiling. A band with 42 clear rows each side routed at
+# 35.7% (run top-signoff-5).
+export BAND_UTILIZATION = 46
+export SRAM_CLEAR_ROWS = 4
+export LAYOUT_GROWTH_PCT = 12
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -85,7 +87,8 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # violations in run top-signoff-4 began with M2 shorts and M3 and M4 spacing among the cells)
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export QUEUE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
 export SCAN_CHAIN_FIRST = 32

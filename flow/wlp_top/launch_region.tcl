@@ -1,5 +1,7 @@
 # Launch register region
 
+source [file join [file dirname [info script]] cone.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -53,75 +55,12 @@ foreach inst [$block getInsts] {
 # into its skid and launch branches, so that about 1,475 nets crossed that SRAM's column, where
 # only M6 runs east and west, and global routing kept 4,216 overflows after five rounds (run
 # top-route-4). With the whole cone inside, each read-data bit crosses once.
-proc launch_cone_drivers {inst} {
-  set drivers {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach source [$net getITerms] {
-      if {[$source isOutputSignal]} {
-        lappend drivers [$source getInst]
-      }
-    }
-  }
-  return $drivers
-}
-
-proc launch_cone_member {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
-    return 0
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        if {[[$load getInst] getGroup] eq "NULL"} {
-          return 0
-        }
-        incr loads
-      }
-    }
-  }
-  return [expr {$loads > 0}]
-}
-
 set candidates {}
 foreach inst $registers {
-  lappend candidates {*}[launch_cone_drivers $inst]
+  lappend candidates {*}[cone_drivers $inst]
 }
-set cone 0
-while {[llength $candidates] > 0} {
-  set next {}
-  set added 0
-  foreach inst [lsort -unique $candidates] {
-    if {[launch_cone_member $inst]} {
-      $group addInst $inst
-      incr members
-      incr cone
-      incr added
-      lappend next {*}[launch_cone_drivers $inst]
-    } elseif {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
-      lappend next $inst
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  set candidates $next
-}
+set cone [grow_cone $group $candidates {}]
+incr members $cone
 puts "Launch region: $cone cells of logic in front of the registers"
 puts [format "Launch region: %d instances in x %.3f to %.3f um, y %.3f to %.3f um" $members \
   [expr {($block_east + $halo) / double($dbu)}] [expr {([[$block getDieArea] xMax] - $port_column) / double($dbu)}] \

@@ -45,12 +45,13 @@ set band_top [expr {$core_top - $strip - $port_height}]
 
 # Stand the eight banks in four facing pairs, bank 0 at the west end. The left bank of a pair is
 # MY with its pins east and the right one R0 with its pins west, around a shared pin channel for
-# the bank stage and the hold buffers of 288 SRAM inputs. Backs of neighbouring pairs are 1.08 um
-# apart, so no row remains between them. The block ends 40 um from the east edge, which holds the
-# launch and skid registers.
+# the crossbar slices of both banks and the hold buffers of 288 SRAM inputs. Backs of neighbouring
+# pairs are 1.08 um apart, so no row remains between them. The block ends 60 um from the east edge,
+# which holds the launch and skid registers and the logic in front of them (842 um2 with padding).
+# At 40 um, which served a band of 58.6 um, global placement found that region 119% full.
 set channel 8.64
 set back_gap 1.08
-set launch_end 40.0
+set launch_end 60.0
 set pair_width [expr {2 * $sram_width + $channel}]
 set block_width [expr {4 * $pair_width + 3 * $back_gap}]
 set site 0.054

@@ -62,21 +62,21 @@ set die_width [expr {4 * $port_width + 3 * $gap}]
 # A strip of rows outside each row of partitions holds the batch port buffers
 set strip [expr {$::env(PORT_STRIP_ROWS) * $row_height}]
 
-# Size the central band for the utilization over the die less the partitions, and no lower than
-# the SRAM height with clear rows above and below it. Those rows carry the horizontal wiring past
-# the SRAM block, over which only M6 runs horizontally, since the SRAMs block M1 to M4. With four
-# rows each side, global routing overflowed by about 300 tracks beside the block and spilled over
-# the partitions. Taps come at one per 25 um of row.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# Size the central band for the utilization over the die less the partitions, counting the port
+# strips, edge rows and gaps as the top's area, and no lower than the SRAM height with a few clear
+# rows above and below it. The cells grow from synthesis to routing by the tree, the repair and the
+# hold buffers (13.4% in run top-signoff-5). Taps come at one per 25 um of row.
+set utilization [expr {$::env(BAND_UTILIZATION) / 100.0}]
+set growth [expr {1.0 + $::env(LAYOUT_GROWTH_PCT) / 100.0}]
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)] $dbu]
-set band_min [expr {$sram_height + 2 * (4 + $::env(BAND_ROUTING_ROWS)) * $row_height}]
+set band_min [expr {$sram_height + 2 * $::env(SRAM_CLEAR_ROWS) * $row_height}]
 set band $band_min
 for {set pass 0} {$pass < 3} {incr pass} {
-  set rows [expr {round((2 * $strip + $band) / $row_height)}]
+  set rows [expr {round((2 * $strip + $band) / $row_height) + 2}]
   set taps [expr {$rows * (2 + int($die_width / 25.0))}]
-  set placed [expr {$cell_area + $scan_growth + $taps * $tap_area + $sram_area}]
+  set placed [expr {($cell_area + $scan_growth) * $growth + $taps * $tap_area + $sram_area}]
   set top_area [expr {$placed / $utilization}]
-  set band [expr {($top_area - 2 * 3 * $gap * $port_height) / $die_width - 2 * $strip}]
+  set band [expr {($top_area - 2 * 3 * $gap * $port_height - 2 * $row_height * $die_width) / $die_width - 2 * $strip}]
 }
 set band_rows [expr {max(round($band / $row_height), int(ceil($band_min / $row_height - 1e-6)))}]
 set band [expr {$band_rows * $row_height}]

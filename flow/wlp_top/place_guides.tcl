@@ -16,3 +16,4 @@ foreach {bottom top} [list [$core yMin] [expr {[$core yMin] + $strip}] [expr {[$
 puts "Place guides: soft blockages over the north and south port strips"
 
 source [file join [file dirname [info script]] launch_region.tcl]
+source [file join [file dirname [info script]] queue_region.tcl]
