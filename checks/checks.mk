@@ -51,7 +51,8 @@ SCAN_PORT := python3 checks/scan_sim.py --level wlp_port --chains 4 \
 .PHONY: utilization-port utilization-top utilization-case channels-top channels-case
 .PHONY: slvt-port slvt-top slvt-case hold-buffers-port hold-buffers-top hold-buffers-case
 .PHONY: clock-slew-port clock-slew-top clock-slew-case clock-tree-port clock-tree-top clock-tree-case
-.PHONY: clock-tree-port-placed ir-drop ir-drop-case sram-power sram-power-case checks-port checks-top checks-cases
+.PHONY: clock-tree-port-placed ir-drop ir-drop-case sram-power sram-power-case launch-bound-case
+.PHONY: checks-port checks-top checks-cases
 
 # Scan shift through every chain
 scan-sim-port:
@@ -170,6 +171,27 @@ sram-power-case:
 	$(call expect_failure,sram_power_no_liberty,python3 checks/sram_power.py --liberty $(CHECK_CASES)/missing.lib \
 	  --work $(CHECKS_DIR)/cases/sram_power --activity $(CHECK_CASES)/sram_power_double_pulses.txt,no Liberty file)
 
+# Launch latency bound at four cycles in a copy of the checker, which the workload and back-pressure runs break
+LAUNCH_CASE := $(CHECKS_DIR)/cases/launch_bound
+LAUNCH_SOURCES = python3 -c 'import json; design = json.load(open("designs/wlp_top.json")); print(" ".join(design["files"] + design["bench"]["files"]))'
+LAUNCH_RUN = rm -rf $(LAUNCH_CASE) && mkdir -p $(LAUNCH_CASE) \
+	&& sed 's/parameter int BOUND = 6/parameter int BOUND = 4/' rtl/wlp_launch_check.sv > $(LAUNCH_CASE)/wlp_launch_check.sv \
+	&& grep -q 'parameter int BOUND = 4' $(LAUNCH_CASE)/wlp_launch_check.sv \
+	&& files="rtl/macros/fakeregfile_128x64.sv $$($(LAUNCH_SOURCES) | sed 's|rtl/wlp_launch_check.sv|$(LAUNCH_CASE)/wlp_launch_check.sv|')" \
+	&& echo "launch bound: building the testbench with the bound at 4 cycles in $(LAUNCH_CASE)" \
+	&& verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir $(LAUNCH_CASE)/obj \
+	  --top-module wlp_tb -o bench $$files > $(LAUNCH_CASE)/build.log 2>&1 \
+	&& status=0 && for test in workload backpressure; do \
+	  echo "launch bound: running +test=$$test"; \
+	  $(LAUNCH_CASE)/obj/bench +test=$$test +period_ns=0.94 > $(LAUNCH_CASE)/$$test.log 2>&1; \
+	  first="$$(grep -m 1 'Assertion failed' $(LAUNCH_CASE)/$$test.log)"; \
+	  if [ -n "$$first" ]; then echo "FAIL launch bound $$test: $$(echo "$$first" | sed 's/.*Assertion failed in //')"; status=1; \
+	  else echo "PASS launch bound $$test: $$(tail -n 1 $(LAUNCH_CASE)/$$test.log)"; fi; \
+	done && exit $$status
+
+launch-bound-case:
+	$(call expect_failure,launch_bound_4,$(LAUNCH_RUN),launch latency: wave in slot .* due within 4 .completed at cycle)
+
 include checks/flat_timing.mk
 
 # Groups
@@ -179,4 +201,4 @@ checks-top: xprop scan-sim-top utilization-top channels-top slvt-top hold-buffer
 	ir-drop sram-power
 
 checks-cases: scan-sim-port-case xprop-case utilization-case channels-case slvt-case hold-buffers-case \
-	clock-slew-case clock-tree-case clock-tree-port-placed ir-drop-case sram-power-case
+	clock-slew-case clock-tree-case clock-tree-port-placed ir-drop-case sram-power-case launch-bound-case

@@ -23,6 +23,7 @@
     "rtl/wlp_launcher.sv",
     "rtl/wlp_timeout.sv",
     "rtl/wlp_axi_regs.sv",
+    "rtl/wlp_launch_check.sv",
     "rtl/wlp_top.sv"
   ],
   "inc": [],

@@ -114,12 +114,12 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - Six cycles from a wave's last write cannot hold after back-pressure. With 22 waves queued when ``launch_ready`` rises, a wave completed three cycles later reaches the port about 23 cycles after its last write with ready high throughout, and an assertion of that form fails the back-pressure run by about 100 cycles.
      - moderate
      - While ``launch_ready`` stays high, a wave is taken by the later of the sixth edge after its completion and the edge after the one that takes the wave queued ahead of it. An empty queue keeps the six cycles, and a backlog drains without bubbles.
-     - Open: no test yet. The bound is to be asserted on every wave in every run, ``backpressure`` included.
+     - The launch latency assertion (``wlp_launch_check``, placed in the top as ``u_launch_check`` and read by simulation only) times every wave in every bench run, ``backpressure`` included, and fails the run on a wave that is late or out of order, or at its end if it timed no wave. Edges in test mode are not counted, and a wave queued in test mode is not timed. The bad-input case ``make launch-bound-case`` sets the bound to four cycles and must fail.
    * - C5
      - Counted from the last write, the bound fails on every wave that a timeout flushes or an eviction closes. Its last record is written at cycle 0 and, with TIMEOUT 1,000, it is queued at about cycle 1,000. Counted only while ``launch_ready`` stays high, it checks almost no wave in a run where ready toggles.
      - serious
      - A wave completes on the edge that queues it, which is the edge that writes the last record of a full wave, or the edge at which a flush or eviction closes a partial wave. The six edges count from the completion, or from the last edge at which ``launch_ready`` was low while the wave waited, so every wave is checked. For a full wave this is the requirement's bound. The plan states it so.
-     - Open: no test yet (the assertion of C4). The ``timeout`` and ``contexts`` runs carry flushed and evicted waves.
+     - The launch latency assertion of C4, which times a full wave from the SRAM write of its last record and a flushed or evicted wave from the edge that queues it. The ``timeout`` and ``contexts`` runs carry flushed and evicted waves.
    * - C6
      - A launcher that pops only while the launch register, the skid register and the read in flight hold at most one wave pops every second cycle. A stream of evictions then queues one wave a cycle and the queue grows by half a wave a cycle with ready high.
      - none

@@ -550,4 +550,21 @@ module wlp_top
     .flushed        (flushed)
   );
 
+  // Check the launch latency bound in simulation
+  wlp_launch_check u_launch_check (
+    .clk            (core_clock),
+    .rst_n          (core_logic_rst_n),
+    .test_mode      (test_mode),
+    .bank_write     (bank_write),
+    .bank_slot      (bank_slot),
+    .push_valid     (push_valid),
+    .push_slot      (push_slot),
+    .push_node_id   (push_node_id),
+    .push_count     (push_count),
+    .launch_valid   (launch_valid),
+    .launch_ready   (launch_ready),
+    .launch_node_id (launch_node_id),
+    .launch_count   (launch_count)
+  );
+
 endmodule
