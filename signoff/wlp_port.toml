@@ -37,18 +37,18 @@ reason = "raw resets from outside pins, synchronized in each domain that uses th
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# Port budgets of the partition: 45% outside on the record-batch side, 60% in the top on the beat side
+# Port budgets of the partition: 45% outside on the record-batch side, 60% in the top on the beat
+# side. The record-batch ports count from the se_clk pin, because each shader engine sends its
+# se_clk with its batches and the top has no se_clk register behind them. Counted from the mean,
+# the batch inputs missed hold at the top by the partition's se_clk insertion.
 [[timing.port]]
 name = "batch_ready"
 modes = ["func"]
 output_pct = [0.0, 45.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
-against = "mean"
+against = "pin"
 
-# The batch inputs count from the se_clk pin, because the top times them from its se_clk edge and
-# has no se_clk register behind it. Counted from the mean, they missed hold at the top by the
-# partition's se_clk insertion.
 [[timing.port]]
 name = "batch*"
 modes = ["func"]

@@ -59,10 +59,11 @@ set se_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set se_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_in [get_ports {scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[2] scan_out[3]}]
-set_input_delay -clock se_clk -max $batch_delay $se_scan_in
-set_input_delay -clock se_clk -min 0 $se_scan_in
-set_output_delay -clock se_clk -max $batch_delay $se_scan_out
-set_output_delay -clock se_clk -min 0 $se_scan_out
+set se_outside [at_mean_arrival se_clk]
+set_input_delay {*}$se_outside -max $batch_delay $se_scan_in
+set_input_delay {*}$se_outside -min 0 $se_scan_in
+set_output_delay {*}$se_outside -max $batch_delay $se_scan_out
+set_output_delay {*}$se_outside -min 0 $se_scan_out
 set_input_delay {*}$core_outside -max $top_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $top_delay $core_scan_out
