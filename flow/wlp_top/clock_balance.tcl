@@ -31,11 +31,24 @@ set added 0
 while {$core_mean - $cfg_mean > $balance_tolerance && $added < $balance_limit} {
   set net [root_clock_net u_cfg_clock_mux]
   set driver [$net getFirstOutput]
-  set location [[$driver getInst] getLocation]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $balance_cell -net [$net getName] \
-    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-    -buffer_name cfg_balance_$added -net_name cfg_balance_net_$added
+
+  # Put the buffer between the root and all its loads, in the database, as the branch balance does
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] cfg_balance_$added]
+  set delayed [odb::dbNet_create $block cfg_balance_net_$added]
+  $delayed setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
   incr added
   set cfg_mean [mean_clock_arrival cfg_clk $balance_corner]
 }

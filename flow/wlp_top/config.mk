@@ -95,9 +95,11 @@ export SCAN_CHAIN_FIRST = 32
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk cfg_clk
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 
-# Clock tree. The partitions' core_clk pins are sinks whose views carry the partition's own
-# insertion, which the tree builder takes off their arrival. Each SRAM clock pin hangs on a clock
-# gate whose input is a leaf of the register tree.
+# Clock tree. The tree preparation builds the core_clk trunk along the band, with a tap for each
+# facing pair of partitions and taps for the registers and the clock gates, and adds -clk_nets with
+# the tap, gated and cfg_clk nets to CTS_ARGS, so that the tree builder grows leaves only below the
+# trunk. The repair after the tree balances the branches, the partitions and cfg_clk. The
+# partitions' core_clk pins are sinks whose views carry the partition's own insertion.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -1,6 +1,7 @@
 # Clock tree preparation
 
 source [file join [file dirname [info script]] .. common clock_wire.tcl]
+source [file join [file dirname [info script]] .. common gate_drive.tcl]
 
 # Free the clock root muxes for the tree builder. Their inputs lie on long wires from the clock
 # pins at the top, and the builder buffers those wires in front of the mux, which it refuses to do
@@ -73,3 +74,76 @@ set middle [expr {[llength $xs] / 2}]
 $gate setLocation [lindex $xs $middle] [lindex $ys $middle]
 $gate setPlacementStatus PLACED
 puts "Clock gates: u_launcher.u_read_gate.icg moved to the median of its [llength $xs] registers"
+
+# Give each far group of a gate's registers a copy of the gate. Placement put the launcher's
+# return-slot registers 130 um from the other registers of the read gate, and their leaf then
+# arrived 60 ps after the rest with 169 ps of slew at TT. A copy beside them shares the enable.
+set group_gap [expr {40 * $dbu}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks [lmap iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { set iterm } else { continue }
+  }]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $sinks]
+  set groups [list [list [lindex $sinks 0]]]
+  foreach iterm [lrange $sinks 1 end] {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    set last [lindex [[[lindex $groups end end] getInst] getLocation] 0]
+    if {$x - $last > $group_gap} {
+      lappend groups [list $iterm]
+    } else {
+      lset groups end [concat [lindex $groups end] [list $iterm]]
+    }
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  # Keep the gate with the largest group, and copy it for each other group
+  set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$inst getName]_copy_$index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    puts "Clock gates: [$inst getName] copied for [llength $group] registers 40 um or more from the rest"
+  }
+}
+if {$copies > 0} {
+  global_connect
+}
+
+# Build the core_clk trunk and its taps
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -8,7 +8,12 @@ source [file join [file dirname [info script]] queue_clock.tcl]
 # can't be replaced, so this runs on the placed constraints with the clocks propagated.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Bring the gated and ungated branches of core_clk and the partitions to one arrival
+source [file join [file dirname [info script]] branch_balance.tcl]
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Read the constraints again with the tree in place, so that the port delays count from the mean
