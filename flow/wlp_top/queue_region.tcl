@@ -43,12 +43,20 @@ set area [group_area $group]
 # every bank, and give it room for its own target density. Left free, global placement packed it
 # with the contexts into one corner of the band at 50 to 55% after the tree, where 334 of the
 # detailed router's 817 violations lay (run top-signoff-5).
+# The global placer counts every placement blockage of the die, those over the port strips too, into
+# the fixed area of each region, and packs the region's members to match (a target of 0.91 where
+# 0.60 was asked). Widen the region by that area.
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked [expr {$blocked + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
 set height [expr {($band_top - $band_bottom) / double($dbu)}]
-set width [expr {$area / $::env(QUEUE_DENSITY) / $height}]
+set width [expr {($area / $::env(QUEUE_DENSITY) + $blocked) / $height}]
 set halo [expr {round(0.54 * $dbu)}]
 set x1 [expr {$block_west - $halo}]
 set x0 [expr {$x1 - round($width * $dbu)}]
 odb::dbBox_create $region $x0 $band_bottom $x1 $band_top
-puts [format "Ready queue region: %d cells (%.1f um2, %d of logic) in x %.3f to %.3f um at a density of %.2f" \
+puts [format "Ready queue region: %d cells (%.1f um2, %d of logic) in x %.3f to %.3f um at a density of %.2f, %.1f um2 of blockages allowed for" \
   [llength [$group getInsts]] $area $cone [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
-  $::env(QUEUE_DENSITY)]
+  $::env(QUEUE_DENSITY) $blocked]
