@@ -1,7 +1,7 @@
 Donousa-WLP clock schedule
 ==========================
 
-Every clock enters at the top and is timed with propagated latencies. This page gives where each tree delivers its edge, the offsets that are scheduled on purpose, and the insertion and skew that the built trees give. Figures are at the slow corner (SS) unless they say otherwise, and name the run that made them. Figures through an SRAM rest on its typical-only view and are estimates.
+Every clock enters at the top and is timed with propagated latencies. The ``core_clk`` tree is a trunk that the flow builds by script along the band, with the tree builder growing only the leaves below its taps. Figures are at the slow corner (SS) unless they say otherwise, and name the run that made them. Figures that pass through an SRAM rest on its typical-only view and are estimates.
 
 Trees
 -----
@@ -9,13 +9,98 @@ Trees
 =============== =================================================================================================
 Clock           Tree
 =============== =================================================================================================
-``core_clk``    One tree from the west edge through the root mux ``u_core_clock_mux``. Its sinks are the top's registers, 162 clock gates (16 of them drive the SRAM clock pins) and the eight partitions' ``core_clk`` pins. Inside each partition the partition's own tree continues to its registers.
+``core_clk``    A trunk from the root mux ``u_core_clock_mux`` on the west edge along the middle of the band, with taps for each facing pair of partitions. Its sinks are the top's registers, 162 clock gates (16 of them drive the SRAM clock pins) and the eight partitions' ``core_clk`` pins. Inside each partition the partition's own tree continues to its registers.
 ``cfg_clk``     One tree through ``u_cfg_clock_mux`` to the 103 AXI register flip-flops, delayed at its root so that its registers meet the mean arrival of ``core_clk``.
 ``se_clk[i]``   No tree at the top. Each bit goes straight to partition ``i``, whose own tree drives its se registers.
 ``scan_clk``    Shift mode only. The root muxes put it on the trees of ``core_clk`` and ``cfg_clk``, and a repeater chain of its own from the port buffer to each partition's ``scan_clk`` pin puts it on that partition's se tree (see Shift mode below).
 =============== =================================================================================================
 
-The tree builder takes each partition's ``core_clk`` pin as a macro sink and subtracts the partition's own insertion, which the partition's timing view carries (127 to 162 ps at SS from its clock-tree-path arcs), so the trunk reaches each partition pin early by that amount. Clock gates are built first, and their gated trees are balanced into the trunk with the delay of the gate.
+The ``core_clk`` trunk
+----------------------
+
+The trunk script (``flow/wlp_top/clock_trunk.tcl``) finds everything in the database: the root cell by name, the partitions and their ``core_clk`` pins, the band edges between the two rows of partitions, and the macros. No coordinate is written into the script. The trunk runs along the middle of the band, and the partition pins are grouped into columns, one for each facing pair.
+
+The trunk halves down to one column for each pair. With the floorplan's four columns it has four levels of large buffers:
+
+- A BUFx24 beside the root mux drives the trunk.
+- A BUFx24 at the midpoint of all columns splits the trunk into two halves.
+- One BUFx24 at the midpoint of each half drives that half's columns.
+- One BUFx16f per column ends the trunk.
+
+Each buffer sits at the midpoint of the columns that it feeds, so both wires below it have the same length. A trunk buffer that would land on an SRAM is moved to the row just above or below the macro.
+
+Every column has three BUFx12f taps:
+
+=================== ============================================ ================================================================
+Tap                 Sinks                                        Placed
+=================== ============================================ ================================================================
+Partition tap       The two ``core_clk`` pins of the pair        On the trunk, at the pins' mean x
+Register tap        The ungated registers nearest the column     At the centre of its registers
+Gate tap            The clock gates nearest the column           At the centre of its gates, driven from two levels up the trunk
+=================== ============================================ ================================================================
+
+The gate taps hang two levels up the trunk, from the BUFx24 at the midpoint, because a gate and the tree below it take longer than a leaf. With the gate taps one level up, the register mean came to 427 ps against 394 ps with two (trials on the placed top of run top-signoff-5).
+
+The trunk nets and the partition taps are given the non-default rule ``clock_trunk`` (double width, double spacing). The rule does not choose a layer, so the plan's M6 with M7 drops is not enforced, and the global router picks the layers.
+
+The tree builder is then given only the nets below the trunk, through ``-clk_nets`` in ``CTS_ARGS``: the eight register and gate taps, every gated net with more than one sink, and the ``cfg_clk`` root net. Without that list it would buffer the trunk again, and a gated net left off the list would get no tree. The 16 SRAM gate nets have one sink each and need no tree. The builder grows its leaves from BUFx6f, BUFx8 and BUFx12 with sink clustering.
+
+In run top-signoff-6 (band from y 89.91 to 133.38 um, 43.47 um tall, on a die of 339.984 x 223.290 um) the trunk runs at y 111.64 um, and the root net fans out to 8 partition pins, 162 clock gates and 2,482 registers. The script made 12 trunk nets and handed the tree builder 155 nets (8 taps, 146 gated nets and ``cfg_clk``):
+
+======== ============== ==================== ==================
+Column   Partition pins Registers on its tap Gates on its tap
+======== ============== ==================== ==================
+0        2              1,027                16
+1        2              169                  129
+2        2              191                  12
+3        2              1,095                5
+======== ============== ==================== ==================
+
+Clock gates
+-----------
+
+Synthesis maps every clock gate to an ICGx1. Before the tree the flow (``flow/common/gate_drive.tcl``) sizes each gate by the number of sinks on its gated net:
+
+============ ==========
+Sinks        Gate
+============ ==========
+under 25     ICGx1
+25 to 49     ICGx2
+50 to 99     ICGx3
+100 or more  ICGx5
+============ ==========
+
+In run top-signoff-6 this resized 146 gates. An ICGx1 drove the launcher's return-slot registers with 129.8 ps of slew at TT against the 60 ps limit (run top-signoff-5).
+
+The 16 SRAM clock gates are set to ICGx5 and moved beside the SRAM clock pin that each one drives, 1.5 um from the macro's edge. Placement had put them near the logic of their enables, up to 100 um away. An ICGx1 drove the pin's 25 fF in 191.5 ps with 382 ps of slew, so the tree clocked the gate that much early and the gate checked its enable at that early edge, and the write loop missed setup by 40.4 ps at bank 7's write gate (trial top-cts-2). These figures rest on the SRAM's typical-only view and are estimates.
+
+The launcher's read gate is moved to the median of its 57 registers, because placement put it up to 130 um from them, and they were clocked 280 ps after the mean (run top-route-3). Where the registers of any gate still lie in groups more than 40 um apart, the gate is copied beside each far group, and the copy shares the enable. In run top-signoff-6 no gate had such a group, and no copy was made.
+
+After the tree, the root buffer below each of the ready queue's 128 entry gates is taken out, so those gates (now ICGx2) drive their two leaf buffers directly. The select input of each root mux is driven by an INVx3, not by a minimum inverter.
+
+Balance after the tree
+----------------------
+
+The tree builder balances each tap and each gated net on its own, so the registers below a gate land later than the ungated ones by the gate's delay, and each tap by the depth of its own tree. The balance step (``flow/wlp_top/branch_balance.tcl``) measures the arrivals at SS on estimated parasitics and adds BUFx2 delay buffers in three passes, measuring again after every round:
+
+#. Taps. Buffers go in front of each tap until the taps' register means meet the latest of them.
+#. Branches. Buffers go in front of each early branch (a clock gate or a leaf buffer) up to the 0.8 quantile of the branch means, weighted by their registers. A gated branch that is more than 8 ps late gets its gate one size larger instead. SRAM clock pins count as sinks like the registers.
+#. Partitions. Buffers go in front of each partition tap until the pin arrival plus the partition's own insertion reaches the top's register mean. The insertion is read from the partition's slow view, as the mean of its early and late clock-tree-path arcs.
+
+``cfg_clk`` is then brought to the ``core_clk`` register mean at SS by BUFx4 buffers at its root (``flow/wlp_top/clock_balance.tcl``), because the two clocks exchange data without an exception. Buffers go in while the cfg mean is more than 8 ps ahead.
+
+In run top-signoff-6:
+
+==================== ================================== ================================== ===========================================
+Pass                 Before                             After                              Note
+==================== ================================== ================================== ===========================================
+Taps                 8 taps, 317.3 to 387.2 ps          379.5 to 393.4 ps, target 387.2 ps about 21.0 ps a buffer
+Branches             449 branches, 345.0 to 422.4 ps    380.5 to 421.2 ps, target 388.8 ps about 16.9 ps a buffer, 19 gates one size up
+Partitions           registers at 385.7 to 389.3 ps     unchanged, mean 389.1 ps           none, all within 8 ps of the mean
+``cfg_clk`` root     mean 105.2 ps                      mean 387.2 ps, core mean 389.1 ps  9 buffers
+==================== ================================== ================================== ===========================================
+
+The tap and branch passes added 168 delay buffers in all. The partition's insertion read from its slow view was 137.8 ps.
 
 Scheduled offsets
 -----------------
@@ -25,54 +110,65 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own clock gate, an ICGx5 beside the SRAM, so the pin is on the register tree and not on a macro tree. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -38.7 to -11.1 ps against the registers (run top-signoff-4).
-Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register.
-``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +5.2 ps with 13 buffers (run top-signoff-4).
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.3 to +8.3 ps against the registers (run top-signoff-6, estimate).
+Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 141.2 ps ahead of the register mean (run top-signoff-6).
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: -1.9 ps with 9 buffers (run top-signoff-6).
 ============================================ ============ ========================================================================================================
 
 Built trees
 -----------
 
-After the clock tree of the top in run top-signoff-4 (``make signoff`` at commit bfae0a8, stage 4_1_cts, after the repair), before routing. The ready queue's 128 entry gates drive their two leaf buffers without a root buffer, the launcher's read gate stands at the median of its 57 registers, and the 16 SRAM clock gates are ICGx5:
+The figures below are from run top-signoff-6 after the tree and its balance (stage 4_1_cts, before the repair). They are placement estimates from the tree stage, on parasitics estimated from placement. The routed figures of this run are not yet measured.
 
-================================== ================= ================= =====================================================
+================================== ================= ================= ===========================================================
 Figure                             SS                FF                Note
-================================== ================= ================= =====================================================
-``core_clk`` register mean         514.3 ps          294.0 ps          6,556 top registers
-``cfg_clk`` register mean          519.5 ps          272.6 ps          13 root buffers added
-Partition ``core_clk`` pins        317.8 to 376.6 ps 183.7 to 215.8 ps before the partition's own insertion
-SRAM clock pins                    475.6 to 503.2 ps 268.5 to 281.6 ps estimates
-================================== ================= ================= =====================================================
+================================== ================= ================= ===========================================================
+``core_clk`` register mean         389.1 ps          230.9 ps          6,684 top registers
+``cfg_clk`` register mean          387.2 ps          204.6 ps          103 registers, 9 root buffers
+Partition ``core_clk`` pins        247.9 to 251.5 ps 156.1 to 158.3 ps before the partition's own insertion (137.8 ps at SS)
+SRAM clock pins                    386.8 to 397.4 ps 224.6 to 230.4 ps estimates, on the SRAM's typical-only view
+================================== ================= ================= ===========================================================
 
-After the tree of run top-signoff-5, on the wider band, the ``core_clk`` register mean was 511.4 ps at SS and 293.8 ps at FF, and 13 root buffers brought the ``cfg_clk`` mean to 513.8 ps at SS. On its routed layout the own clock-tree check gives 107.4 ps of ``core_clk`` skew at SS and 79.6 ps at FF, and an insertion of 594.0 ps at SS through the partitions.
+The repair that follows in the same stage added 427 hold buffers and moved the register means to 389.8 ps for ``core_clk`` and 392.7 ps for ``cfg_clk`` at SS, and the SRAM clock pins to 389.0 to 401.9 ps (estimates). The partition pins moved by 0.2 ps or less.
 
-With ICGx1 gates (trial of run top-cts-2) the SRAM pins arrived at 516.5 to 547.4 ps, but each gate drove its pin's 25 fF in 191.5 ps with 382 ps of slew, so the gates themselves were clocked at 323.7 to 350.6 ps and checked their enables there; the write loop missed setup by 40.4 ps at bank 7's write gate. After the tree of run top-route-4 the register mean was 524.2 ps at SS.
+Before the trunk was taken into the flow, it was compared with the stock tree on the same placement, with the own clock-tree check on estimated parasitics:
 
-The tree of the spread placement on the earlier RTL (run top-route-3) had a register mean of 497.8 ps at SS and 285.4 ps at FF, its SRAM clock pins at 481.8 to 498.7 ps, and its partition pins at 313.4 to 360.3 ps. The routed top of that run measured a port skew of 161.8 ps at SS for ``core_clk`` (run top-signoff-1): the launch registers, which then hung below the launch clock gate, were clocked at 697.4 ps against a mean of 535.6 ps. Since commit 54d8656 those registers have load enables and hang on the tree like any other register. The own clock-tree check on that routed top reports 363.3 ps of skew at SS, at the registers of the launcher's read gate, which the placer had put 130 um from them; the flow now moves that gate before the tree.
+======================================================== ============= =============
+Trial on the placement of run top-signoff-5              Stock tree    Trunk
+======================================================== ============= =============
+``core_clk`` skew at SS                                  110.8 ps      80.0 ps
+``core_clk`` skew at FF                                  92.9 ps       66.8 ps
+Insertion at SS, port to latest sink through partitions  631.0 ps      506.1 ps
+Register clock pins over 60 ps of slew at TT             20            10
+Hold buffers                                             670           517
+Setup WNS at SS after repair                             -19.7 ps      -33.3 ps
+======================================================== ============= =============
+
+The setup loss comes from the launch registers, which the stock tree clocked late and the trunk clocks at the mean.
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 
 Shift mode
 ----------
 
-In shift mode ``scan_clk`` reaches the ``core_clk`` and ``cfg_clk`` roots through their muxes' scan inputs, and each partition's se domain through the partition's own ``scan_clk`` pin, which the top reaches without the 500 ps of the ``core_clk`` tree. The port budgets count from the mean arrival of ``scan_clk`` at the top's registers. The functional flow does not time this mode, so a step after the tree (``flow/wlp_top/shift_balance.tcl``, stage 4_2_shift_balance) loads the tree with the shift constraints alone, at both corners, and sets the schedule by buffers that lie on wires which only shift mode uses:
+In shift mode ``scan_clk`` reaches the ``core_clk`` and ``cfg_clk`` roots through their muxes' scan inputs, and each partition's se domain through the partition's own ``scan_clk`` pin, which the top reaches without the delay of the ``core_clk`` tree. The port budgets count from the mean arrival of ``scan_clk`` at the top's registers. The functional flow does not time this mode, so a step after the tree (``flow/wlp_top/shift_balance.tcl``, stage 4_2_shift_balance) loads the tree with the shift constraints alone, at both corners, and sets the schedule by buffers that lie on wires which only shift mode uses:
 
-- a repeater chain from the port buffer to each partition pin: a buffer at the pin, one at the band's edge across the partition from it, and one every 60 um along the band's edge. Before, the flow's repair left one star net from the west edge to the eight pins, with 742 ps of slew at ``u_port0`` at SS (run top-signoff-4);
-- buffers before the ``cfg_clk`` root's scan input, until the cfg registers' mean meets the core registers' mean at SS within 8 ps, as the functional balance leaves them. Without them the cfg registers ran 88 ps ahead at SS and 43 ps at FF in shift mode, and hold from cfg to core registers failed by up to 42.2 ps at FF (run top-signoff-4);
-- buffers before both roots' scan inputs, until every partition's batch inputs pass hold by 25 ps, and then buffers before each partition's pin, until its ``batch_ready`` and se-chain scan outputs pass hold by 25 ps, no further than its batch inputs allow. The batch inputs take no hold buffers, since their functional budget has no room.
+- A repeater chain runs from the port buffer to each partition pin, with a buffer at the pin, one at the band's edge across the partition from it, and one every 60 um along the band's edge. Without it the flow's repair left one star net from the west edge to the eight pins, with 742 ps of slew at ``u_port0`` at SS (run top-signoff-4).
+- Buffers go before the ``cfg_clk`` root's scan input while the cfg registers' mean is more than 8 ps ahead of the core registers' mean at SS. Without them the cfg registers ran 88 ps ahead at SS and 43 ps at FF in shift mode, and hold from cfg to core registers failed by up to 42.2 ps at FF (run top-signoff-4).
+- Buffers go before both roots' scan inputs until every partition's batch inputs pass hold by 25 ps. Buffers then go before each partition's pin until its ``batch_ready`` and se-chain scan outputs pass hold by 25 ps, no further than its batch inputs allow. The batch inputs take no hold buffers, because their functional budget has no room.
 
-The step then repairs hold in shift mode; the repair at global route times the functional mode again.
+The step then repairs hold in shift mode. The repair at global route times the functional mode again.
 
-On the tree of run top-signoff-5 (commit 6fd3b68), with estimated parasitics:
+On the tree of run top-signoff-6, with estimated parasitics (from the stage's log):
 
 ==================================================== ==================================================================================
 Figure                                               Value
 ==================================================== ==================================================================================
 Chain buffers to the partition pins                  34
-Buffers before the ``cfg_clk`` root's scan input     5; the cfg registers 7.5 ps after the core registers at SS
-Buffers before both roots' scan inputs               none needed: the worst batch input passed hold by 126.5 ps
-Buffers before each partition pin                    8, 4, 1 and 0 for ``u_port0`` to ``u_port3``, the same for ``u_port4`` to ``u_port7``; outputs then pass hold by 28.5 ps or more, batch inputs by 126.5 ps or more
-Shift-mode hold repair                               147 endpoints, 288 hold buffers; worst shift hold after it +10.0 ps
+Buffers before the ``cfg_clk`` root's scan input     3, after which the cfg registers are 11.8 ps after the core registers at SS
+Buffers before both roots' scan inputs               2, which bring the worst batch input hold from 7.9 ps to 39.4 ps
+Buffers before each partition pin                    5, 1, 0 and 0 for ``u_port0`` to ``u_port3``, and 3, 0, 0 and 0 for ``u_port4`` to ``u_port7``. Outputs then pass hold by 30.7 ps or more, batch inputs by 39.4 ps or more.
+Shift-mode hold repair                               86 endpoints, 128 hold buffers. Worst shift hold after legalization +7.7 ps.
 ==================================================== ==================================================================================
 
 The insertion limit of 595 ps from the ``core_clk`` pin to every sink through the partitions, and the skew limit of 100 ps per domain apart from the offsets above, are measured on the final layouts by ``make clock-tree-port`` and ``make clock-tree-top``, whose figures are in the run records.
