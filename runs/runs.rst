@@ -237,3 +237,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_band_1.rst``
+   * - top-band-2
+     - wlp_top
+     - f8154e0
+     - band at 46% (43.47 um) under the area ceiling, core_clk trunk; tree built, global route after the tree stopped unconverged
+     - -165.8
+     - -39,816
+     - -
+     - 63,411
+     - -
+     - -
+     - ``top_band_2.rst``

@@ -87,7 +87,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # violations in run top-signoff-4 began with M2 shorts and M3 and M4 spacing among the cells)
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
-export QUEUE_DENSITY = 0.60
+# The ready queue's 4,300 registers and their entry clocks need a low density: at 0.60 global routing
+# after the tree overflowed by 34,000 of its 64,000 over the queue's region (run top-band-2)
+export QUEUE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
@@ -101,7 +103,9 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 # trunk. The repair after the tree balances the branches, the partitions and cfg_clk. The
 # partitions' core_clk pins are sinks whose views carry the partition's own insertion.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# The tree builder puts double spacing on every root net it is given, which with -clk_nets is each of
+# the ready queue's 128 entry clocks; the trunk keeps its own rule
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
