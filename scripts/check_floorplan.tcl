@@ -65,20 +65,29 @@ if {$::env(SCAN_CHAIN_CLOCKS) ne [dict get $target chains]} {
   fail "SCAN_CHAIN_CLOCKS is {$::env(SCAN_CHAIN_CLOCKS)}, the target is {[dict get $target chains]}"
 }
 
-# Check utilization: cells, taps and macros over the core
+# Check utilization: cells, taps and macros over the core. Placement comes before the tree and the
+# repairs, so the cells count with the growth that the outline allows for them.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
+set fixed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master getType] in {CORE_SPACER}} {
     continue
+  } elseif {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "check_floorplan: core %.2f x %.2f um, utilization %.1f%%" \
-  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $utilization]
+set growth [expr {1.0 + $::env(LAYOUT_GROWTH_PCT) / 100.0}]
+set placed [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area * $growth + $fixed_area) / $core_area}]
+puts [format "check_floorplan: core %.2f x %.2f um, utilization %.1f%% placed, %.1f%% with %s%% growth" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $placed $utilization \
+  $::env(LAYOUT_GROWTH_PCT)]
 if {abs($utilization - [dict get $target utilization]) > [dict get $target tolerance]} {
   fail [format "utilization %.1f%% is outside %s%% +/- %s" $utilization [dict get $target utilization] [dict get $target tolerance]]
 }
