@@ -87,9 +87,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # violations in run top-signoff-4 began with M2 shorts and M3 and M4 spacing among the cells)
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
-# The ready queue's 4,300 registers and their entry clocks need a low density: at 0.60 global routing
-# after the tree overflowed by 34,000 of its 64,000 over the queue's region (run top-band-2)
-export QUEUE_DENSITY = 0.45
+# The ready queue stands at 0.60, like the band around it. At 0.45 the rest of the band had to reach
+# 0.67 once timing-driven placement had added its repair, and the global placer diverged (GPL-0305,
+# trial after run top-band-2).
+export QUEUE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
