@@ -64,10 +64,11 @@ export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
 # Timing repair, after the tree and at global route
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
-# The design repair aims 20% under the slew limit, since routed wires came out slower than the
-# estimate: a BUFx10 driving 74 gate inputs reached 330 ps at SS and 352 ps at FF on the routed
-# partition, against 320 (17 and 25 pins over, partition of run top-signoff-6)
+# The design repair aims 20% under the slew limit, and the timing repair keeps the buffers that it
+# placed. At global route the timing repair removed 238 buffers, and a BUFx10 was left driving 74
+# gate inputs at 342 ps at SS on the routed partition, against 320 (partition of run top-signoff-6).
 export SLEW_MARGIN = 20
+export SKIP_BUFFER_REMOVAL = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
