@@ -2,13 +2,11 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off.** Run top-signoff-5 (commit cce4f43, its partition sign-off at 6fd3b68 with the same partition inputs) built the top from synthesis with the steps of `make signoff`, one at a time, on the routed partition of run top-signoff-4, and ran the whole sign-off on both levels in both modes at every corner, and then the project's own checks. The partition passes (SIGNOFF PASS, 27 checks). The top fails (SIGNOFF FAIL, 21 checks pass): detailed routing left 817 violations after its six passes (677 at sign-off, against 2,101 in run top-signoff-4), nearly all in one corner of the ready queue; setup misses by 81.9 ps on the ready queue's read path, whose head registers are clocked 107 ps early; VSS drops 3.13% in the south edge's bottom row; and 335 clock pins break the 60 ps slew limit at TT. The port buffers now keep their ports on nets of their own, so structure passes and flat timing runs, and a shift-mode step after the tree brought shift-mode hold from -190.4 ps to -12.8 ps. Every miss is listed in `signoff/pending` and below.
+**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: global routing after the tree did not converge at the tallest band that the die-area ceiling allows (run top-band-2). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline misses sign-off on slew and on one scan input's setup (run top-signoff-6); it is being built again. Every miss is listed in `signoff/pending` and under Open items.
 
-**RTL freeze.** The RTL was frozen at commit 54d8656, which gave the launch and skid registers of `wlp_launcher` load enables in place of clock gates: the gates took `launch_ready` into their enables in the cycle that it arrives, which no layout could time (runs top-route-3 and top-signoff-1). From then on a change to `rtl/` needs a reason from a report, a review or a failing test. One change has come since, commit 1027c7e: the skid register follows the read data while it is empty, so that `launch_ready` no longer feeds its enable, after the skid registers' enable missed setup by 81 to 97 ps on the layouts after the tree (run top-cts-2). The top's bench, coverage and mutants and the four-state reset simulation passed on it.
+![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
-![The routed top: eight partitions in two rows, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top.png)
-
-The routed top of run top-signoff-5 (817 router violations left, most of them in one 10 um tile of the ready queue's corner of the band). The top after its tree in run top-route-4 is `runs/pictures/wlp_top_cts.png`, and the placed top before the band was widened `runs/pictures/wlp_top_place.png` (run top-place-2). The routed partition of run port-hold-1 is `runs/pictures/wlp_port.png`.
+The routed top of run top-signoff-5, drawn from its GDS with the partitions' layouts inside (`scripts/gds_picture.py`, M1 blue, M2 red, M3 green, M4 amber, M5 violet, M6 cyan). The revised top as placed is `runs/pictures/top_band_2_place.png`, with its congestion map by layer `runs/pictures/top_band_2_congestion.png`.
 
 ## Targets and results
 
@@ -16,20 +14,33 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.8 ps routed (batch_index to its write register), both modes, all corners | -81.9 ps routed, `u_ready_queue.read_pointer` to the head registers, whose gated clock arrives 107 ps before the pointer's (406 endpoints); -37.9 ps in run top-signoff-4 | port-hold-1, top-signoff-5 |
-| hold slack, SS and FF | 0 ps | +4.9 ps | func -2.5 ps at FF (2 endpoints); shift -12.7 ps at SS from `cfg_rst_n` to the cfg reset synchronizer (6 endpoints) and -12.8 ps at FF from `launch_ready` (5); every output passes hold in shift mode, against -190.4 ps at `batch0_ready` in run top-signoff-4 | port-hold-1, top-signoff-5 |
-| throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | port-signoff-3 |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | top-signoff-5, CI |
-| utilization | 52% (own check: within 2 points) | 54.4%, over the bound | 35.7% routed, with 84 rows kept for wiring past the SRAMs | top-signoff-5, own check |
+| core_clk setup slack at SS, OCV 5% | 0 ps | -150.5 ps routed, `scan_in[0]` to a FIFO word's scan input (2 endpoints), where the flow had repaired against the pin and sign-off counts from the mean; +6.8 ps in run port-hold-1 | -81.9 ps routed on the previous RTL (run top-signoff-5); -165.8 ps after the tree on the revised top, in the slot pool's next-slot loop, `launch_ready` to the launch registers (-101.8 ps) and the write loop to bank 6 (-73.3 ps), placement estimates | top-signoff-6, top-signoff-5, top-band-2 |
+| hold slack, SS and FF | 0 ps | met | func -2.5 ps at FF, shift -12.8 ps at FF (run top-signoff-5) | top-signoff-6, top-signoff-5 |
+| launch bound | later of six cycles after a wave completes and one after the wave ahead | n/a | asserted on every wave of every bench run, all pass | CI |
+| throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | CI |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | CI |
+| utilization | 52% (own check: within 2 points) | 52% routed (the flow's count) | 46.0% planned at the tallest band under the die ceiling; 52% (a 38.88 um band) overflowed global routing by 8,620 | top-signoff-6, top-band-1, top-band-2 |
+| die area | wlp_port 7,770 um2, wlp_top 76,700 um2 | 7,498.6 um2 | 75,915 um2 planned (339.984 x 223.290 um) | top-signoff-6, top-band-2 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-5, own check |
-| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition) | 37 chains, 49,467 flops, every pattern arrived (routed top) | top-signoff-5, own check |
+| scan shift through every chain | every pattern arrives | 4 chains, every pattern arrived (routed partition of run top-signoff-5) | 37 chains, every pattern arrived | top-signoff-5, own check |
 | SLVT share | at most 32% | 17.2% | 10.1% routed | top-signoff-5, own check |
-| skew per domain | at most 100 ps | 17.1 ps core_clk, 19.8 ps se_clk | core_clk 107.4 ps at SS and 79.6 ps at FF, through the partitions; cfg_clk 4.6 ps; sign-off's port skew passes | top-signoff-5, own check |
-| core_clk insertion | under 595 ps | 175.6 ps inside the partition | 594.0 ps at SS from the port to the latest sink, through the partitions (644.0 ps in run top-signoff-4) | top-signoff-5, own check |
-| hold buffers | under 8% of cell area | 4.36% | 1.50% routed | top-signoff-5, own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | VSS 3.13% (21.9 mV) in the south edge's bottom row east of x 200 um, against 1.89% (VDD) in run top-signoff-4; 3.31% summed over the levels (own check fails) | top-signoff-5 |
-| DRC and LVS | clean | clean | 677 router violations at sign-off (817 after the router's sixth pass), most of them in one 10 um tile of the ready queue's corner of the band; 12 of 15 deck rule items fail; LVS 44 shorts | top-signoff-5 |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 21 checks pass; slack and ir fail, structure and record on their records only; routing, drc, lvs, clocks and electrical open | top-signoff-5 |
+| skew per domain | at most 100 ps | 17.1 ps core_clk, 19.8 ps se_clk (port-signoff-2) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
+| core_clk insertion | under 595 ps (plan: about 520) | 137.8 ps inside the partition (its slow view) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
+| hold buffers | under 8% of cell area | 4.36% (port-hold-1) | 1.50% routed (run top-signoff-5) | own check |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 3.13% VSS on the previous grid (run top-signoff-5); 0.86% VSS and 0.57% VDD with every row strapped, on that layout's grid rebuilt, own IR script, estimate | top-signoff-5 |
+| SRAM power at full rate | 1.8 mW a bank (the IR analysis's figure) | n/a | 1.78 to 1.82 mW a bank, 6 of 8 over, estimate (2.22 to 2.27 mW before the idle mask change) | own check, workload run |
+| DRC and LVS | clean | clean | 677 router violations, 44 LVS shorts on the previous floorplan (run top-signoff-5); the revised top is not routed | top-signoff-5 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: 25 checks pass; slack, electrical and record fail | SIGNOFF FAIL on run top-signoff-5; not run on the revised top | top-signoff-6, top-signoff-5 |
+
+**RTL freeze.** The RTL was frozen at commit 54d8656 and is declared frozen again at commit 10cd36a, after three changes for closure, each with its reason from a report:
+
+| commit | change | reason |
+|---|---|---|
+| 0a4a77a | the ready queue's read select is a one-hot register on the head gate's branch, with the head register | setup -81.9 ps at SS on `read_pointer` to the head registers through the 128-way decode (run top-signoff-5) |
+| 8c464d9 | a bank's write mask stays high while the bank is idle | the SRAM power check read 2.22 to 2.27 mW a bank against 1.8 mW, 0.44 mW of it from the mask falling after every write |
+| 10cd36a | a checker in the top asserts the launch bound in simulation; synthesis reads an empty module | the design review's rows on the launch bound (C4, C5): a bench may not reach inside the design |
+
+Before these, commit 1027c7e let the skid register follow the read data while empty (run top-cts-2).
 
 ## Using the repository
 
@@ -57,13 +68,15 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-- The top's detailed routing still leaves violations in the ready queue's corner of the band. A band 24 rows wider, a placement density of 0.40 and a free site beside every cell brought the router's count after six passes from 2,726 to 817 (run top-signoff-5), and sign-off's from 2,101 to 677, with 44 LVS shorts and 12 of 15 deck rules failing; 334 of the 817 lie in one 10 um tile (x 120 to 130 um, y 120 to 130 um), among the supply rails, the entry clock nets of the ready queue and repair buffers' nets. That tile stood at 50 to 55% after the tree, against about 40% around it, and 106.6 of its 160 um2 of cells are the ready queue's own. A density cap on that corner, such as a partial placement blockage, is the next step; the router's passes took 21 to 30 minutes each on 14 threads.
-- Setup misses by 81.9 ps at SS on the ready queue's read path (406 endpoints): the head registers hang on the head clock gate, whose tree reaches them 107 ps before the read pointer's registers are clocked. The tree builder balances the gated branch coarsely; a delay at the gate's clock input, or the pointer registers moved onto an earlier leaf, would give that back (run top-signoff-5).
-- VSS drops 3.13% at sign-off in the bottom row along the south edge east of x 200 um, where the die is now 235.17 um tall; the summed drop over the levels is 3.31% against 3% (run top-signoff-5). The rest of both rails stays under 1.9%. The grid's connection of that row has not yet been traced.
-- Clock-pin slew at TT is 129.8 ps at the launcher's `return_slot` registers (at most 60), 335 of 6,659 clock pins over (run top-signoff-5), and the core root mux's select input sees 497.5 ps of slew at SS from its select inverter, which the flow keeps as mapped (5 pins over the 320 ps limit).
-- Hold: -2.5 ps at FF in the functional mode (2 endpoints); in shift mode -12.7 ps at SS from `cfg_rst_n` to the cfg reset synchronizer and -12.8 ps at FF from `launch_ready` to `u_launcher.skid_valid` (run top-signoff-5), where the shift step had left +10.0 ps on estimated parasitics.
-- Flat timing across the levels now runs (run top-signoff-5): core_clk matches sign-off (setup -81.9 ps at SS, hold -8.7 ps at SS and -8.2 ps at FF), but every partition's se domain misses setup by 269 to 279 ps at SS, and shift-mode hold misses by 101.4 ps at SS (92 endpoints) and 48.0 ps at FF (405), at the batch inputs' registers inside the partitions. Neither the partition's sign-off nor the top's on the partition's views shows these. Sign-off takes each clock's mean arrival over the top's own registers, and the flat script's mean also counts the partitions' registers, which would move the batch ports' budgets by about the partitions' se insertion; that cause is reasoned from the figures and not yet confirmed in `checks/flat_timing.tcl`.
-- The core_clk tree across the levels has 107.4 ps of skew at SS (at most 100) and 79.6 ps at FF, and an insertion of 594.0 ps at SS, just under the 595 ps limit (run top-signoff-5; 146.5 ps and 644.0 ps in run top-signoff-4).
-- The top's utilization is 35.7% of the top's area (run top-signoff-5), not 52%: the band keeps 42 rows free above and below the SRAM block, over which only M6 runs horizontally, and more rows lowered the density that the placer could reach. A floorplan with the SRAMs out of the band's through-path would give the area back. The partition's utilization is 54.4%, over the own check's bound of 54%: the delay cells that hold its batch inputs from the `se_clk` pin added 49 um2 (run port-hold-1).
-- The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,764 synthesized cells at 16 (the value built, run top-signoff-4), against about 19,000 planned. The partition has 20,213 against about 23,000 planned. Nothing was added or removed to move either count.
-- Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them. The top's former survivor (`~test_mode` in the SRAM write enable) is caught by the `test_mode` run.
+Each item has its row in `signoff/pending`.
+
+- The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). A third attempt keeps the queue at 0.60 and drops the tree builder's double spacing below the trunk; at 0.45 the global placer diverged.
+- Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
+- The partition at its new outline (84.672 x 88.560 um, 52% routed) misses sign-off: 24 pins over the 320 ps slew limit at SS, on a BUFx10 that drives 74 inputs after the timing repair removed its split, and setup at `scan_in[0]` by 150.5 ps, because the flow repaired that port against the pin and sign-off counts it from the mean (run top-signoff-6). It is being built again with the repair keeping its buffers and the final constraints from the tree on.
+- The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
+- The hand-off views' check fails at `launch_ready` on run top-signoff-5's layout: `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.8 ps optimistic. The partition views that the top is signed off with have the same gap.
+- Flat timing on run top-signoff-5's layout, with the script now counting the batch ports from the se_clk pin and the means over the top's own registers: the batch inputs miss setup by 12.3 ps at SS (117 endpoints) and `batch4_ready` to `batch7_ready` by 3.0 to 7.2 ps; shift hold misses by 14.4 ps at SS and 12.8 ps at FF at ports (run top-signoff-5, checks at commit 769a482). The partition views leave out about 38 ps of derate on the batch inputs' delay chains.
+- Every sign-off figure of the top in `signoff/pending` is from run top-signoff-5 on the previous floorplan: routing (677 violations), DRC and LVS, setup, hold, clock-pin slew (335 pins over 60 ps at TT), the root mux select's slew (now an INVx3), and IR (now strapped on every row).
+- The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,899 synthesized cells at 16 (run top-signoff-6), against about 19,000 planned. Both levels place 185,850 cells against about 203,000. Nothing was added or removed to move either count.
+- Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them.
+- No single `make signoff` from an empty build folder has run at the current commit.
