@@ -248,3 +248,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_band_2.rst``
+   * - top-band-3
+     - wlp_top
+     - bf4de84
+     - placement of top-band-2, tree again without double spacing below the trunk; global route after the tree at 1,690 overflows after 15 rounds
+     - -165.8
+     - -39,816
+     - -
+     - 1,690
+     - -
+     - -
+     - ``top_band_3.rst``

@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: global routing after the tree did not converge at the tallest band that the die-area ceiling allows (run top-band-2). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline misses sign-off on slew and on one scan input's setup (run top-signoff-6); it is being built again. Every miss is listed in `signoff/pending` and under Open items.
+**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: at the tallest band that the die-area ceiling allows, global routing after the tree still overflowed by 1,690 after 15 rounds (run top-band-3). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline misses sign-off on slew and on one scan input's setup (run top-signoff-6); it is being built again. Every miss is listed in `signoff/pending` and under Open items.
 
 ![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
@@ -70,7 +70,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 Each item has its row in `signoff/pending`.
 
-- The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). A third attempt keeps the queue at 0.60 and drops the tree builder's double spacing below the trunk; at 0.45 the global placer diverged.
+- The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 1,690 overflows after 15 of its 30 rounds, against 43,546, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. Detailed routing has not been started.
 - Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
 - The partition at its new outline (84.672 x 88.560 um, 52% routed) misses sign-off: 24 pins over the 320 ps slew limit at SS, on a BUFx10 that drives 74 inputs after the timing repair removed its split, and setup at `scan_in[0]` by 150.5 ps, because the flow repaired that port against the pin and sign-off counts it from the mean (run top-signoff-6). It is being built again with the repair keeping its buffers and the final constraints from the tree on.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
