@@ -1,18 +1,18 @@
 name,figure,value
 wlp_port,bench_records_per_cycle,8
-wlp_port,cell_area_um2,3694.31
-wlp_port,core_area_um2,6848.87
-wlp_port,die_area_um2,7211.15
+wlp_port,cell_area_um2,3710.8
+wlp_port,core_area_um2,7129
+wlp_port,die_area_um2,7498.6
 wlp_port,excepted_endpoints,1206
 wlp_port,exceptions,16
-wlp_port,hold_slack_ns,0.004938
+wlp_port,hold_slack_ns,0.009142
 wlp_port,max_delays_ns,0.8
 wlp_port,period_ns,0.94
-wlp_port,power_mw,8.20405
-wlp_port,setup_slack_ns,0.006785
+wlp_port,power_mw,8.2163
+wlp_port,setup_slack_ns,0.006924
 wlp_port,synth_cells,20213
 wlp_port,timed_endpoints,21722
-wlp_port,wire_length_um,118534
+wlp_port,wire_length_um,1.1907e+05
 wlp_top,bench_records_per_cycle,8
 wlp_top,cell_area_um2,5029.5
 wlp_top,core_area_um2,78149
