@@ -259,3 +259,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_band_3.rst``
+   * - top-signoff-6
+     - both
+     - f6ab4ef
+     - partition at its new outline built three times and signed off, SIGNOFF FAIL on slew at one net only; top placed and its tree built (runs top-band-2, top-band-3)
+     - +6.9
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 3,710.8
+     - ``top_signoff_6.rst``
