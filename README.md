@@ -19,14 +19,14 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | launch bound | later of six cycles after a wave completes and one after the wave ahead | n/a | asserted on every wave of every bench run, all pass | CI |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | CI |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | CI |
-| utilization | 52% (own check: within 2 points) | 53% routed (the flow's count; cells 3,710.8 um2 in a 7,129 um2 core) | 46.0% planned at the tallest band under the die ceiling; 52% (a 38.88 um band) overflowed global routing by 8,620 | top-signoff-6, top-band-1, top-band-2 |
+| utilization | 52% (own check: within 2 points) | 52.5% routed (own check; cells and taps 3,743.5 um2 in a 7,129 um2 core) | 46.0% planned at the tallest band under the die ceiling; 52% (a 38.88 um band) overflowed global routing by 8,620 | top-signoff-6, top-band-1, top-band-2 |
 | die area | wlp_port 7,770 um2, wlp_top 76,700 um2 | 7,498.6 um2 | 75,915 um2 planned (339.984 x 223.290 um) | top-signoff-6, top-band-2 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-5, own check |
-| scan shift through every chain | every pattern arrives | 4 chains, every pattern arrived (routed partition of run top-signoff-5) | 37 chains, every pattern arrived | top-signoff-5, own check |
-| SLVT share | at most 32% | 17.2% | 10.1% routed | top-signoff-5, own check |
-| skew per domain | at most 100 ps | 17.1 ps core_clk, 19.8 ps se_clk (port-signoff-2) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
-| core_clk insertion | under 595 ps (plan: about 520) | 137.8 ps inside the partition (its slow view) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
-| hold buffers | under 8% of cell area | 4.36% (port-hold-1) | 1.50% routed (run top-signoff-5) | own check |
+| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition of run top-signoff-6) | 37 chains, every pattern arrived | top-signoff-5, own check |
+| SLVT share | at most 32% | 18.5% (run top-signoff-6) | 10.1% routed | top-signoff-5, own check |
+| skew per domain | at most 100 ps | 16.5 ps core_clk, 18.1 ps se_clk at SS (run top-signoff-6) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
+| core_clk insertion | under 595 ps (plan: about 520) | 171.8 ps inside the partition at SS (run top-signoff-6) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
+| hold buffers | under 8% of cell area | 4.87% (run top-signoff-6) | 1.50% routed (run top-signoff-5) | own check |
 | static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 3.13% VSS on the previous grid (run top-signoff-5); 0.86% VSS and 0.57% VDD with every row strapped, on that layout's grid rebuilt, own IR script, estimate | top-signoff-5 |
 | SRAM power at full rate | 1.8 mW a bank (the IR analysis's figure) | n/a | 1.78 to 1.82 mW a bank, 6 of 8 over, estimate (2.22 to 2.27 mW before the idle mask change) | own check, workload run |
 | DRC and LVS | clean | clean | 677 router violations, 44 LVS shorts on the previous floorplan (run top-signoff-5); the revised top is not routed | top-signoff-5 |
