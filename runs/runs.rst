@@ -251,11 +251,11 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-band-3
      - wlp_top
      - bf4de84
-     - placement of top-band-2, tree again without double spacing below the trunk; global route after the tree at 1,690 overflows after 15 rounds
+     - placement of top-band-2, tree again without double spacing below the trunk; global route after the tree at 521 overflows after 25 rounds
      - -165.8
      - -39,816
      - -
-     - 1,690
+     - 521
      - -
      - -
      - ``top_band_3.rst``

@@ -7,8 +7,8 @@ The tree's figures and the setup after its repair are those of run top-band-2 (-
 
 The flow's global route after the tree converges slowly. The congestion reports that it writes every five rounds read::
 
-    round     5      10      15      20
-    overflow  5,228  2,101   1,690   1,257
+    round     5      10      15      20      25
+    overflow  5,228  2,101   1,690   1,257   521
 
 against 47,330, 39,211 and 43,546 in run top-band-2. After 15 rounds 1,449 of the 1,690 are horizontal, 566 of them at x 180 to 200 um (the SRAM block's west end, where pair 0's channel holds 1,140 slice cells against about 870 in the other channels) and 266 at x 120 to 140 um (the ready queue), and 232 are vertical at the bottom of pair 0's channel. The later rounds took several minutes each, and detailed routing was not started, since the rule for this work is to start it only with no overflow.
 
@@ -19,6 +19,7 @@ Global route overflow, round 5        47,330           5,228
 Global route overflow, round 10       39,211           2,101
 Global route overflow, round 15       43,546           1,690
 Global route overflow, round 20       41,325           1,257
+Global route overflow, round 25       64,108           521
 ===================================== ================ ================
 
 The congestion map of the tree's database (``scripts/congestion_map.tcl``, five rounds, 2,767 overflows of which 1,528 on M6) is ``runs/pictures/top_band_3_congestion.png``, with M2, M4, M6 and M7 from top to bottom (blue at no use, green at half, red at capacity, white over it). M6 is over capacity over the ready queue and the block's west half and into the partitions next to the band; M7 is used over the block, and M2 and M4 are white over the partitions, which block them::

@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: at the tallest band that the die-area ceiling allows, global routing after the tree still overflowed by 1,690 after 15 rounds (run top-band-3). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline meets timing (setup +6.9 ps at SS, hold +9.1 ps) but misses sign-off on slew at one 74-load net, 9 pins at up to 322.1 ps at SS against 320 (run top-signoff-6). Every miss is listed in `signoff/pending` and under Open items.
+**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: at the tallest band that the die-area ceiling allows, global routing after the tree still overflowed by 521 after 25 of its 30 rounds (run top-band-3). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline meets timing (setup +6.9 ps at SS, hold +9.1 ps) but misses sign-off on slew at one 74-load net, 9 pins at up to 322.1 ps at SS against 320 (run top-signoff-6). Every miss is listed in `signoff/pending` and under Open items.
 
 ![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
@@ -71,7 +71,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 Each item has its row in `signoff/pending`.
 
-- The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 1,690 overflows after 15 of its 30 rounds, against 43,546, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. Detailed routing has not been started.
+- The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 521 overflows after 25 of its 30 rounds, against 64,108 in run top-band-2, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. Detailed routing has not been started.
 - Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
 - The partition at its new outline (84.672 x 88.560 um, 53% routed) misses sign-off on slew: 9 pins over 320 ps at SS (worst 322.1 ps) and 22 at FF (341.6 ps), all loads of one BUFx10-driven net of 74 inputs whose routed wire is slower than the global-route estimate (run top-signoff-6, third build). Its first build had also missed setup at `scan_in[0]` by 150.5 ps, because the flow had repaired that port against the pin while sign-off counts it from the mean; the third build, with the final constraints from the tree on, meets setup (+6.9 ps) and hold (+9.1 ps). A routed ECO that buffered the net re-routed the whole partition with 278,944 violations and was dropped; the ECO stage is still to be written.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
