@@ -24,6 +24,8 @@ Band with the top's logic           y 88.290 to 146.880 (58.590 um)
 SRAM block (eight macros)           x 188.406 to 293.156, y 100.800 to 134.400
 =================================== ==========================================================================
 
+The revised outline, placed but not yet routed, is 339.984 x 223.290 um (75,915 um2, 1.523:1), with partitions of 84.672 x 88.560 um and a band of 43.470 um (run top-band-2).
+
 Neighbours and pins
 -------------------
 
