@@ -15,7 +15,7 @@ Global routing of the placed top (``scripts/congestion_map.tcl``, five extra rou
     M6              787983        228204           28.96%             4 /  0 / 1039
     Total          3970763        923792           23.26%            14 / 14 / 2185
 
-Placed timing with ideal clocks (``flow/wlp_top/check_place.tcl``, slow corner) shows the write loop with room: +105.9 ps from a context's fill register to bank 6's write pins and +383.9 ps back to a fill register, against +132.6 ps and +417.3 ps in run top-place-1. The worst path is elsewhere: the slot pool's next-slot loop misses by 383.0 ps (TNS -310 ns), because its cells were spread along the band with the ready queue's region between them: its 144 registers lie from x = 0 to 207 um (median 30 um), the free-slot bits at the west end and the next-slot registers beside the bank slices, whose address select reads them. A region that keeps the slot pool together is the next step.
+Placed timing with ideal clocks (``flow/wlp_top/check_place.tcl``, slow corner) shows the write loop with room: +105.9 ps from a context's fill register to bank 6's write pins and +383.9 ps back to a fill register, against +132.6 ps and +417.3 ps in run top-place-1. The worst path is elsewhere: the slot pool's next-slot loop misses by 383.0 ps (TNS -310 ns), because its cells were spread along the band with the ready queue's region between them: its 144 registers lie from x = 0 to 207 um (median 30 um), the free-slot bits at the west end and the next-slot registers beside the bank slices, whose address select reads them. A trial that put the slot pool into the ready queue's region (7,688 cells, 1,770.3 um2, x 90.0 to 174.7 um) made the global placer diverge at that density (GPL-0305), as the queue at 0.45 had; keeping the slot pool together is still open.
 
 The tree and its repair were built (``make cts-top`` steps). Setup after the repair was -165.8 ps at SS (884 endpoints), in three groups: ``launch_ready`` to the 512 launch registers (-101.8 ps), the write loop from ``u_context.c_select`` to bank 6 (-73.3 ps), and the slot pool's next-slot loop (-165.8 ps), whose cells lie up to 40 um apart. Hold took 427 buffers, many of them on scan inputs inside the ready queue.
 
