@@ -72,7 +72,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 Each item has its row in `signoff/pending`.
 
 - The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 521 overflows after 25 of its 30 rounds, against 64,108 in run top-band-2, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. Detailed routing has not been started.
-- At placement with ideal clocks the write loop has +105.9 ps to the SRAM write pins and +383.9 ps back to the fill registers, but the slot pool's next-slot loop misses by 383.0 ps: its 144 registers lie from x = 0 to 207 um, with the ready queue's region between the free-slot bits and the next-slot registers that the bank slices read (run top-band-2). Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
+- At placement with ideal clocks the write loop has +105.9 ps to the SRAM write pins and +383.9 ps back to the fill registers, but the slot pool's next-slot loop misses by 383.0 ps: its 144 registers lie from x = 0 to 207 um, with the ready queue's region between the free-slot bits and the next-slot registers that the bank slices read (run top-band-2). Putting it into the queue's region made the global placer diverge. Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
 - The partition at its new outline (84.672 x 88.560 um, 53% routed) misses sign-off on slew: 9 pins over 320 ps at SS (worst 322.1 ps) and 22 at FF (341.6 ps), all loads of one BUFx10-driven net of 74 inputs whose routed wire is slower than the global-route estimate (run top-signoff-6, third build). Its first build had also missed setup at `scan_in[0]` by 150.5 ps, because the flow had repaired that port against the pin while sign-off counts it from the mean; the third build, with the final constraints from the tree on, meets setup (+6.9 ps) and hold (+9.1 ps). A routed ECO that buffered the net re-routed the whole partition with 278,944 violations and was dropped; the ECO stage is still to be written.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` on run top-signoff-5's layout: `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.8 ps optimistic. The partition views that the top is signed off with have the same gap.
