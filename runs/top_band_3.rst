@@ -10,7 +10,7 @@ The flow's global route after the tree converges slowly. The congestion reports 
     round     5      10      15      20      25
     overflow  5,228  2,101   1,690   1,257   521
 
-against 47,330, 39,211 and 43,546 in run top-band-2. After 15 rounds 1,449 of the 1,690 are horizontal, 566 of them at x 180 to 200 um (the SRAM block's west end, where pair 0's channel holds 1,140 slice cells against about 870 in the other channels) and 266 at x 120 to 140 um (the ready queue), and 232 are vertical at the bottom of pair 0's channel. The later rounds took several minutes each, and detailed routing was not started, since the rule for this work is to start it only with no overflow.
+against 47,330, 39,211 and 43,546 in run top-band-2. After 15 rounds 1,449 of the 1,690 are horizontal, 566 of them at x 180 to 200 um (the SRAM block's west end, where pair 0's channel holds 1,140 slice cells against about 870 in the other channels) and 266 at x 120 to 140 um (the ready queue), and 232 are vertical at the bottom of pair 0's channel. The later rounds took several minutes each. Detailed routing was not started on a global route that still overflowed.
 
 ===================================== ================ ================
 Figure                                top-band-2       top-band-3
