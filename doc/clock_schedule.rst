@@ -89,6 +89,8 @@ The tree builder balances each tap and each gated net on its own, so the registe
 
 ``cfg_clk`` is then brought to the ``core_clk`` register mean at SS by BUFx4 buffers at its root (``flow/wlp_top/clock_balance.tcl``), because the two clocks exchange data without an exception. Buffers go in while the cfg mean is more than 8 ps ahead.
 
+Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean lies within 5 ps of ``LAUNCH_CLOCK_OFFSET`` (35 ps) after the register mean at SS.
+
 In run top-signoff-6:
 
 ==================== ================================== ================================== ===========================================
@@ -113,6 +115,7 @@ Sinks                                        Offset       Reason
 SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.3 to +8.3 ps against the registers (run top-signoff-6, estimate).
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 141.2 ps ahead of the register mean (run top-signoff-6).
 ``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: -1.9 ps with 9 buffers (run top-signoff-6).
+Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). Built: +31.6 ps with 102 leaf buffers and 102 delay buffers (run top-band-5).
 ============================================ ============ ========================================================================================================
 
 Built trees

@@ -92,6 +92,8 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 # trial after run top-band-2).
 export QUEUE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
+# The slot pool's free-slot search is packed after global placement, west of the ready queue
+export SLOT_POOL_DENSITY = 0.45
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
 export SCAN_CHAIN_FIRST = 32
@@ -110,6 +112,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+# The launch registers are clocked this much after the mean at the slow corner, in ps
+export LAUNCH_CLOCK_OFFSET = 35
 export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
 # The shift-mode balance and hold repair after the tree read the shift constraints alone
 export SHIFT_SDC_FILE = $(LEVEL_DIR)/shift.sdc

@@ -16,6 +16,9 @@ source [file join [file dirname [info script]] branch_balance.tcl]
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Clock the launch registers late, for launch_ready's path to their load enable
+source [file join [file dirname [info script]] launch_schedule.tcl]
+
 # Read the constraints again with the tree in place, so that the port delays count from the mean
 # clock arrival of this layout and not from the ideal edge
 source $::env(TIMING_SDC_FILE)
