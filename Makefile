@@ -22,7 +22,7 @@ step = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(
 
 PORT_RESULTS := $(BUILD_DIR)/wlp_port/results/asap7/wlp_port/base
 
-.PHONY: synth-port floorplan-port gp-port place-port cts-port grt-port route-port final-port
+.PHONY: synth-port floorplan-port gp-port place-port cts-port grt-port route-port eco-port final-port
 .PHONY: check-port-constraints check-port-floorplan check-port-floorplan-case timing-port early-port
 .PHONY: report-port views-port-final ci-flow clean-port
 
@@ -46,12 +46,23 @@ $(PORT_RESULTS)/3_place.odb:
 $(PORT_RESULTS)/4_cts.odb: | $(PORT_RESULTS)/3_place.odb
 	$(call flow,wlp_port) do-cts
 
-$(PORT_RESULTS)/5_route.odb: | $(PORT_RESULTS)/4_cts.odb
+$(PORT_RESULTS)/5_3_fillcell.odb: | $(PORT_RESULTS)/4_cts.odb
 	$(call flow,wlp_port) do-route
 
-$(PORT_RESULTS)/6_final.odb: | $(PORT_RESULTS)/5_route.odb
-	$(call flow,wlp_port) do-finish
-	$(call flow,wlp_port) do-gds
+# The routed ECO reads the router's own result, 5_3_fillcell.odb, and never writes it, so that it
+# runs again from the same layout whenever the route or the script changes. The finish stage reads
+# 5_route.odb, which takes a copy of the ECO's database.
+$(PORT_RESULTS)/5_4_eco.odb: $(PORT_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+	$(call step,wlp_port,common/eco.tcl,5_4_eco)
+
+define port_finish
+cp $(PORT_RESULTS)/5_4_eco.odb $(PORT_RESULTS)/5_route.odb
+$(call flow,wlp_port) do-finish
+$(call flow,wlp_port) do-gds
+endef
+
+$(PORT_RESULTS)/6_final.odb: | $(PORT_RESULTS)/5_4_eco.odb
+	$(port_finish)
 
 cts-port: | $(PORT_RESULTS)/3_place.odb
 	$(call flow,wlp_port) do-cts
@@ -62,9 +73,10 @@ grt-port: | $(PORT_RESULTS)/4_cts.odb
 route-port: | $(PORT_RESULTS)/4_cts.odb
 	$(call flow,wlp_port) do-route
 
-final-port: | $(PORT_RESULTS)/5_route.odb
-	$(call flow,wlp_port) do-finish
-	$(call flow,wlp_port) do-gds
+eco-port: $(PORT_RESULTS)/5_4_eco.odb
+
+final-port: eco-port
+	$(port_finish)
 
 # Report a saved stage at each corner, for example make report-port STAGE=5_1_grt
 STAGE ?= 6_final

@@ -270,3 +270,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 3,710.8
      - ``top_signoff_6.rst``
+   * - top-band-4
+     - wlp_top
+     - 2552a26 and a trial script
+     - slot pool packed after global placement, at the median of its connections (inside the ready queue's region); tree and its repair; global route stopped after 16 rounds
+     - -25.0
+     - -7,907
+     - -
+     - 2,897 after 15 rounds
+     - -
+     - -
+     - ``top_band_4.rst``

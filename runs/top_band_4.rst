@@ -1,7 +1,7 @@
 Slot pool packed after global placement
 =======================================
 
-Run top-band-2 left the slot pool's next-slot loop 383 ps short at placement: global placement had spread its 144 registers from x 0 to 207 um, the free-slot bits by the contexts that read the count and the next-slot registers in pair 0's channel beside the bank slices that read them. This run keeps that floorplan and the tree of run top-band-3 (``-apply_ndr none``) and packs the pool after global placement (``flow/wlp_top/slot_pool.tcl``, sourced ahead of the bank slices). The pool's cells are its registers and the logic on the paths from its free map and next slot back to its registers, with the two levels in front of them that feed nothing else. They are packed into a square at the median of the cells they connect to, in the placer's order along each axis, and the detailed placer legalizes them.
+Run top-band-2 left the slot pool's next-slot loop 383 ps short at placement: global placement had spread its 144 registers from x 0 to 207 um, the free-slot bits by the contexts that read the count and the next-slot registers in pair 0's channel beside the bank slices that read them. This run keeps that floorplan and the tree of run top-band-3 (``-apply_ndr none``), at commit 2552a26, and packs the pool after global placement with a first form of ``flow/wlp_top/slot_pool.tcl`` (sourced ahead of the bank slices, at a density of 0.60 and without the move west of the ready queue's region that commit 2d18cc6 added). The pool's cells are its registers and the logic on the paths from its free map and next slot back to its registers, with the two levels in front of them that feed nothing else. They are packed into a square at the median of the cells they connect to, in the placer's order along each axis, and the detailed placer legalizes them.
 
 Two trials came first, each stopped once its placed timing had been read:
 

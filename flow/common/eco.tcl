@@ -1,0 +1,323 @@
+# Routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_script [file normalize [info script]]
+
+# Run a generated script in an openroad session of its own
+proc run_session {name lines} {
+  set script [file join $::env(OBJECTS_DIR) $name.tcl]
+  set out [open $script w]
+  puts $out [join $lines \n]
+  close $out
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+}
+
+# Hold a net's wiring as special wiring, which the router keeps as fixed shapes, and detach its own
+# wire, since the router drops the ordinary wiring of special nets when it writes back
+proc hold_wiring {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  $wire detach
+  $net setSpecial
+  return $wire
+}
+
+# Route session: route the listed nets and keep every other net's wiring as it is. Left as
+# ordinary nets, the others are all routed again from the first pass, which on the partition gave
+# 278,944 violations (run top-signoff-6), so they are held as special wiring during the route.
+if {[info exists ::env(ECO_ROUTE_NETS)]} {
+  read_db $::env(ECO_ROUTE_SOURCE)
+  set block [ord::get_db_block]
+
+  # Drop the wiring of the nets to route
+  set nets [dict create]
+  set list [open $::env(ECO_ROUTE_NETS)]
+  foreach name [split [string trim [read $list]] \n] {
+    set net [$block findNet $name]
+    dict set nets $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $list
+
+  # Hold the others
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    $net clearGuides
+    if {[$net getWire] eq "NULL"} {
+      $net setSpecial
+      lappend held $net NULL
+    } else {
+      lappend held $net [hold_wiring $net]
+    }
+  }
+  puts "eco: routing [dict size $nets] nets, [expr {[llength $held] / 2}] nets held as routed"
+
+  # Drop the access points of the flow's route, since the router crashes while it writes its own
+  # back over them (SIGSEGV in dbITerm::setAccessPoint)
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  # Route with the flow's settings
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend arguments -verbose 1 -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+  detailed_route {*}$arguments
+  puts "eco: [drt::detailed_route_num_drvs] routing violations left"
+
+  # Release the held nets with their own wiring
+  foreach {net wire} $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+    $net clearSpecial
+  }
+
+  # Fill the rows again and connect the new cells to the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
+  write_db $::env(ECO_ROUTE_RESULT)
+  exit
+}
+
+set start [clock seconds]
+set source_odb [file join $::env(RESULTS_DIR) 5_3_fillcell.odb]
+set edited_odb [file join $::env(OBJECTS_DIR) 5_4_eco_edited.odb]
+set routed_odb [file join $::env(OBJECTS_DIR) 5_4_eco_routed.odb]
+set result_odb [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+puts "eco: $::env(DESIGN_NAME), reading $source_odb"
+load_design [file tail $source_odb] 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+if {[env_var_exists_and_non_empty CORNERS]} {
+  set corners $::env(CORNERS)
+} else {
+  set corners {}
+}
+
+# Extract a database's routed wiring in a session of its own and read it at every corner. The
+# extractor rewrites every wire of the database it reads and loses patches on the way, so the
+# database that the stage edits and writes is never extracted.
+proc read_routed_parasitics {odb corners} {
+  set spef [file join $::env(OBJECTS_DIR) [file rootname [file tail $odb]].spef]
+  run_session 5_4_eco_extract [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"]
+  if {[llength $corners]} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Report slew at every corner, and the worst slack
+proc report_electrical {label corners} {
+  foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+    set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 1000 -violators {*}$options
+    set violators [sta::redirect_string_end]
+    sta::redirect_string_begin
+    report_check_types -max_slew {*}$options
+    set worst [sta::redirect_string_end]
+    set count [regexp -all {VIOLATED} $violators]
+    regexp {\n-+\n\S+\s+\S+\s+(\S+)} $worst -> slew
+    puts "eco: $label, $corner corner: $count pins over the slew limit, worst slew $slew ps"
+    if {$count} {
+      puts $violators
+    }
+  }
+  puts [format "eco: %s, setup slack %.1f ps, hold slack %.1f ps" $label \
+    [worst_slack -max] [worst_slack -min]]
+}
+
+# Check a database's design rules, and count the violations on routed nets together with the
+# ordinary nets that they meet there
+proc check_routed_nets {odb routed} {
+  set report [file join $::env(REPORTS_DIR) 5_4_eco_check.rpt]
+  run_session 5_4_eco_check [list "read_db $odb" "drt::check_drc -output_file $report"]
+  set count 0
+  set met [dict create]
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    set touched 0
+    foreach name $names {
+      if {[dict exists $routed $name]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      continue
+    }
+    incr count
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {![dict exists $routed $name] && $net ne "NULL" && ![$net isSpecial]} {
+        dict set met $name 1
+      }
+    }
+  }
+  close $in
+  return [list $count [dict keys $met]]
+}
+
+# Read the wiring as routed
+read_routed_parasitics $source_odb $corners
+report_electrical "as routed" $corners
+
+# Note every cell's master, to find what the repair adds or resizes
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew, capacitance and fanout on the extracted wiring, with the flow's margins. The
+# resizer warns that it has no estimate (EST-0027), but it finds the misses from the extracted
+# parasitics that the timer holds, at every corner.
+remove_fillers
+global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+
+# Repair hold only where the routed layout misses it
+if {[worst_slack -min] < 0} {
+  repair_timing_helper -hold
+}
+
+# Collect new and resized cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+puts "eco: [dict size $changed] new or resized cells: [dict keys $changed]"
+
+# Leave the layout as it is when nothing needs repair
+if {![dict size $changed]} {
+  file copy -force $source_odb $result_odb
+  puts "eco: nothing to repair, $source_odb copied to $result_odb"
+  exit
+}
+
+# Legalize the new and resized cells, with every other cell locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wiring of every net on a changed cell and route those nets globally
+set routed [dict create]
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set routed [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+write_db $edited_odb
+
+# Route the changed nets, then route again together with every net that their new wiring meets in
+# a design-rule violation. The router does not apply every rule between its own wiring and special
+# wiring, and an M3 corner spacing to a held net was found only at sign-off.
+set list_file [file join $::env(OBJECTS_DIR) 5_4_eco_nets.txt]
+for {set round 1} {$round <= 3} {incr round} {
+  puts "eco: round $round, routing again [dict size $routed] nets: [dict keys $routed]"
+  set out [open $list_file w]
+  puts $out [join [dict keys $routed] \n]
+  close $out
+  set ::env(ECO_ROUTE_NETS) $list_file
+  set ::env(ECO_ROUTE_SOURCE) $edited_odb
+  set ::env(ECO_ROUTE_RESULT) $routed_odb
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $eco_script \
+    >@ stdout 2>@ stderr
+  unset ::env(ECO_ROUTE_NETS)
+  lassign [check_routed_nets $routed_odb $routed] count met
+  puts "eco: round $round, $count violations on the routed nets, with [llength $met] other nets: $met"
+  if {!$count || ![llength $met]} {
+    break
+  }
+  foreach name $met {
+    dict set routed $name 1
+  }
+}
+if {$count} {
+  utl::error FLW 950 "$count violations left on the routed nets, see 5_4_eco_check.rpt"
+}
+file copy -force $routed_odb $result_odb
+puts "eco: wrote $result_odb"
+
+# Report the result on its own extracted wiring
+read_routed_parasitics $result_odb $corners
+report_electrical "after the ECO" $corners
+puts [format "eco: done after %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
