@@ -281,3 +281,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_band_4.rst``
+   * - port-eco-1
+     - wlp_port
+     - be121f2
+     - routed ECO stage on the third build of top-signoff-6, GDS, whole sign-off run, SIGNOFF PASS
+     - +6.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,711.1
+     - ``port_eco_1.rst``
