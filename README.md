@@ -2,11 +2,11 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The design is not signed off, and release 1.0 has not been made.** The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). The revised top has been placed and its tree built, but not yet routed: at the tallest band that the die-area ceiling allows, global routing after the tree still overflowed by 521 after 25 of its 30 rounds (run top-band-3). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. The partition at its new outline meets timing (setup +6.9 ps at SS, hold +9.1 ps) but misses sign-off on slew at one 74-load net, 9 pins at up to 322.1 ps at SS against 320 (run top-signoff-6). Every miss is listed in `signoff/pending` and under Open items.
+**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top is not yet routed: global routing after the tree still overflows at pair 0's channel and at the ready queue (395 after 25 rounds, run top-band-5). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. Every miss is listed in `signoff/pending` and under Open items.
 
 ![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
-The routed top of run top-signoff-5, drawn from its GDS with the partitions' layouts inside (`scripts/gds_picture.py`, M1 blue, M2 red, M3 green, M4 amber, M5 violet, M6 cyan). The revised top as placed is `runs/pictures/top_band_2_place.png`, and its congestion map by layer after the tree `runs/pictures/top_band_3_congestion.png`. The routed partition of run top-signoff-6 is `runs/pictures/wlp_port_layers.png`.
+The routed top of run top-signoff-5, drawn from its GDS with the partitions' layouts inside (`scripts/gds_picture.py`, M1 blue, M2 red, M3 green, M4 amber, M5 violet, M6 cyan). The revised top as placed is `runs/pictures/top_band_2_place.png`, and its congestion map by layer after the tree `runs/pictures/top_band_3_congestion.png`. The signed-off partition of run port-eco-1 is `runs/pictures/wlp_port_layers.png`.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -81.9 ps routed on the previous RTL (run top-signoff-5); -165.8 ps after the tree on the revised top, in the slot pool's next-slot loop, `launch_ready` to the launch registers (-101.8 ps) and the write loop to bank 6 (-73.3 ps), placement estimates | top-signoff-6, top-signoff-5, top-band-2 |
-| hold slack, SS and FF | 0 ps | +9.1 ps | func -2.5 ps at FF, shift -12.8 ps at FF (run top-signoff-5) | top-signoff-6, top-signoff-5 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -81.9 ps routed on the previous RTL (run top-signoff-5); on the revised top 0 ps after the tree's repair (run top-band-5), from -165.8 ps (run top-band-2), placement estimates | port-eco-1, top-signoff-5, top-band-5 |
+| hold slack, SS and FF | 0 ps | +9.1 ps | func -2.5 ps at FF, shift -12.8 ps at FF (run top-signoff-5) | port-eco-1, top-signoff-5 |
 | launch bound | later of six cycles after a wave completes and one after the wave ahead | n/a | asserted on every wave of every bench run, all pass | CI |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | CI |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | CI |
-| utilization | 52% (own check: within 2 points) | 52.5% routed (own check; cells and taps 3,743.5 um2 in a 7,129 um2 core) | 46.0% planned at the tallest band under the die ceiling; 52% (a 38.88 um band) overflowed global routing by 8,620 | top-signoff-6, top-band-1, top-band-2 |
+| utilization | 52% (own check: within 2 points) | 52.5% routed (own check, run port-eco-1) | 46.0% planned at the tallest band under the die ceiling; 52% (a 38.88 um band) overflowed global routing by 8,620 | top-signoff-6, top-band-1, top-band-2 |
 | die area | wlp_port 7,770 um2, wlp_top 76,700 um2 | 7,498.6 um2 | 75,915 um2 planned (339.984 x 223.290 um) | top-signoff-6, top-band-2 |
 | channels between partitions | at most 12 um | n/a | 0.43 um | top-signoff-5, own check |
-| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (routed partition of run top-signoff-6) | 37 chains, every pattern arrived | top-signoff-5, own check |
-| SLVT share | at most 32% | 18.5% (run top-signoff-6) | 10.1% routed | top-signoff-5, own check |
-| skew per domain | at most 100 ps | 16.5 ps core_clk, 18.1 ps se_clk at SS (run top-signoff-6) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
-| core_clk insertion | under 595 ps (plan: about 520) | 171.8 ps inside the partition at SS (run top-signoff-6) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
-| hold buffers | under 8% of cell area | 4.87% (run top-signoff-6) | 1.50% routed (run top-signoff-5) | own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.19% | 3.13% VSS on the previous grid (run top-signoff-5); 0.86% VSS and 0.57% VDD with every row strapped, on that layout's grid rebuilt, own IR script, estimate | top-signoff-5 |
+| scan shift through every chain | every pattern arrives | 4 chains, 5,351 flops, every pattern arrived (run port-eco-1) | 37 chains, every pattern arrived | top-signoff-5, own check |
+| SLVT share | at most 32% | 18.5% (run port-eco-1) | 10.1% routed | top-signoff-5, own check |
+| skew per domain | at most 100 ps | 16.5 ps core_clk, 18.1 ps se_clk at SS (run port-eco-1) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
+| core_clk insertion | under 595 ps (plan: about 520) | 171.8 ps inside the partition at SS (run port-eco-1) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
+| hold buffers | under 8% of cell area | 4.87% (run port-eco-1) | 1.50% routed (run top-signoff-5) | own check |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.18% VDD, 0.16% VSS (run port-eco-1) | 3.13% VSS on the previous grid (run top-signoff-5); 0.86% VSS and 0.57% VDD with every row strapped, on that layout's grid rebuilt, own IR script, estimate | top-signoff-5 |
 | SRAM power at full rate | 1.8 mW a bank (the IR analysis's figure) | n/a | 1.78 to 1.82 mW a bank, 6 of 8 over, estimate (2.22 to 2.27 mW before the idle mask change) | own check, workload run |
-| DRC and LVS | clean | clean | 677 router violations, 44 LVS shorts on the previous floorplan (run top-signoff-5); the revised top is not routed | top-signoff-5 |
-| sign-off | SIGNOFF PASS in both modes | not signed off: 25 checks pass; electrical open (slew at one net); slack failed only on a pending row that no longer applies, now removed; record open until its figures were recorded | SIGNOFF FAIL on run top-signoff-5; not run on the revised top | top-signoff-6, top-signoff-5 |
+| DRC and LVS | clean | clean (run port-eco-1) | 677 router violations, 44 LVS shorts on the previous floorplan (run top-signoff-5); the revised top is not routed | top-signoff-5 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF FAIL on run top-signoff-5; not run on the revised top | port-eco-1, top-signoff-5 |
 
 **RTL freeze.** The RTL was frozen at commit 54d8656 and is declared frozen again at commit 10cd36a, after three changes for closure, each with its reason from a report:
 
@@ -48,7 +48,7 @@ Before these, commit 1027c7e let the skid register follow the read data while em
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its constraint and floorplan checks, early sign-off of both levels, and the four-state reset simulation |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each (`build/signoff/wlp_port`, `build/signoff/wlp_top`) and then the project's own checks, and writes the verdicts to `build/signoff/verdicts.txt` |
-| `make place-port`, `make final-port` | the partition through placement, or to routed GDS |
+| `make place-port`, `make eco-port`, `make final-port` | the partition through placement, through the routed ECO stage (`flow/common/eco.tcl`, which repairs slew, capacitance and hold on the extracted layout and routes only the nets it touches), or to routed GDS with that stage |
 | `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
 | `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode) |
 | `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
@@ -67,13 +67,16 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 | `doc/` | plan, interface, design review, clock schedule, integration guide for the chip team |
 | `runs/` | the table of runs, run records and layout pictures |
 
+## Closed items
+
+- The partition is signed off at its new outline (84.672 x 88.560 um, 52.5% routed): SIGNOFF PASS with 28 checks passed, and every own check passes (run port-eco-1, commit be121f2). The routed ECO stage (`flow/common/eco.tcl`, run by `make final-port`) buffered the one 74-load net that had been 2 ps over the slew limit at SS and 22 ps at FF, and routed only the two nets it touched and one neighbour, holding every other net's wiring as it stood. An earlier ECO that let the router start again had re-routed the whole partition with 278,944 violations (run top-signoff-6).
+
 ## Open items
 
 Each item has its row in `signoff/pending`.
 
 - The revised top is not routed. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 521 overflows after 25 of its 30 rounds, against 64,108 in run top-band-2, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. Detailed routing has not been started.
-- At placement with ideal clocks the write loop has +105.9 ps to the SRAM write pins and +383.9 ps back to the fill registers, but the slot pool's next-slot loop misses by 383.0 ps: its 144 registers lie from x = 0 to 207 um, with the ready queue's region between the free-slot bits and the next-slot registers that the bank slices read (run top-band-2). Putting it into the queue's region made the global placer diverge. Setup after the tree on the revised top is -165.8 ps at SS (884 endpoints, placement estimates): the slot pool's next-slot loop, whose cells lie up to 40 um apart, `launch_ready` to the 512 launch registers, which the trunk now clocks at the mean where the old tree clocked them late, and the write loop to bank 6 (run top-band-2).
-- The partition at its new outline (84.672 x 88.560 um, 53% routed) misses sign-off on slew: 9 pins over 320 ps at SS (worst 322.1 ps) and 22 at FF (341.6 ps), all loads of one BUFx10-driven net of 74 inputs whose routed wire is slower than the global-route estimate (run top-signoff-6, third build). Its first build had also missed setup at `scan_in[0]` by 150.5 ps, because the flow had repaired that port against the pin while sign-off counts it from the mean; the third build, with the final constraints from the tree on, meets setup (+6.9 ps) and hold (+9.1 ps). A routed ECO that buffered the net re-routed the whole partition with 278,944 violations and was dropped; the ECO stage is still to be written.
+- On the revised top the slot pool is packed after global placement west of the ready queue's region (`flow/wlp_top/slot_pool.tcl`), and its next-slot loop misses by 95.0 ps at placement with ideal clocks, against 383.0 ps when global placement had spread its registers from x = 0 to 207 um (runs top-band-2, top-band-5). The launch registers are clocked 31.6 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`), because `launch_ready`'s input delay counts from a late arrival while they capture on an early one. The tree's repair then meets setup on estimated parasitics, against -165.8 ps before, but puts in 530 hold buffers, many of them at the launch registers' scan inputs (run top-band-5). None of this is yet measured on a routed top.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` on run top-signoff-5's layout: `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.8 ps optimistic. The partition views that the top is signed off with have the same gap.
 - Flat timing on run top-signoff-5's layout, with the script now counting the batch ports from the se_clk pin and the means over the top's own registers: the batch inputs miss setup by 12.3 ps at SS (117 endpoints) and `batch4_ready` to `batch7_ready` by 3.0 to 7.2 ps; shift hold misses by 14.4 ps at SS and 12.8 ps at FF at ports (run top-signoff-5, checks at commit 769a482). The partition views leave out about 38 ps of derate on the batch inputs' delay chains.
