@@ -292,3 +292,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 3,711.1
      - ``port_eco_1.rst``
+   * - top-band-5
+     - wlp_top
+     - 2d18cc6
+     - slot pool packed west of the ready queue, launch registers clocked 31.6 ps late; tree and its repair; global route after the tree at 284 overflows after 60 rounds; detailed routing started
+     - 0.0
+     - 0
+     - -
+     - 284
+     - -
+     - -
+     - ``top_band_5.rst``
