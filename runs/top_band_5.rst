@@ -41,6 +41,14 @@ The top-band-3 column of overflows comes from the same database routed again at 
 
 The global route was run with ``-allow_congestion``, so that the flow goes on with the overflow left.
 
+The congestion map of this run's tree database (``scripts/congestion_map.tcl``, five rounds) is ``runs/pictures/top_band_5_congestion.png``, with M2, M4, M6 and M7 from top to bottom, and the placed top is ``runs/pictures/top_band_5_place.png``, with the slot pool's square west of the ready queue. After five rounds the map has 2,018 overflows, 1,157 of them on M6, against 9,046 and 6,937 on the map of run top-band-4. M6 is still over capacity over the ready queue and the SRAM block's west half, and out over the partitions on both sides::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              399276        188127           47.12%             3 /  0 / 258
+    M4              443236        229656           51.81%             3 /  1 / 416
+    M6              787983        229916           29.18%             6 /  0 / 1157
+    Total          3969700       1042074           26.25%            15 /  8 / 2018
+
 Layer reserve
 -------------
 
