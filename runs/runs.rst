@@ -295,7 +295,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-band-5
      - wlp_top
      - 2d18cc6
-     - slot pool packed west of the ready queue, launch registers clocked 31.6 ps late; tree and its repair; global route after the tree at 284 overflows after 60 rounds; detailed routing started
+     - slot pool packed west of the ready queue, launch registers clocked 31.6 ps late; tree and its repair; global route after the tree at 284 overflows after 60 rounds; its repair at global route not finished
      - 0.0
      - 0
      - -

@@ -66,4 +66,4 @@ These trials did not go on to detailed routing, and how the detailed router take
 
 A trial placement with the ready queue's region at a density of 0.50 (x 83.6 to 174.7 um), the pool being out of it, diverged in global placement like the trial at 0.45 in run top-band-3 (GPL-0305, overflow still at 0.91 after 1,150 iterations), so the queue stays at 0.60.
 
-Detailed routing of this global route was started after the incremental repair at global route. Not run in this session: the end of detailed routing, the finish, sign-off and the project's own checks on the routed top.
+The stage's repair on global-route parasitics was still running when this record was written. Not run: detailed routing, the finish, sign-off and the project's own checks on the routed top.
