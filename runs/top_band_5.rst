@@ -66,4 +66,4 @@ These trials did not go on to detailed routing, and how the detailed router take
 
 A trial placement with the ready queue's region at a density of 0.50 (x 83.6 to 174.7 um), the pool being out of it, diverged in global placement like the trial at 0.45 in run top-band-3 (GPL-0305, overflow still at 0.91 after 1,150 iterations), so the queue stays at 0.60.
 
-The stage's repair on global-route parasitics was still running when this record was written. Not run: detailed routing, the finish, sign-off and the project's own checks on the routed top.
+The stage's design repair on global-route parasitics then ran at 1,000 nets in 1 to 7 minutes, because each repaired net is routed again through the congested rounds, and after 45 minutes it had reached 21,000 of 35,816 nets. On the floorplan of run top-signoff-5, which routed without overflow, the same repair took 13 seconds. It was still running when this record was written. Not run: detailed routing, the finish, sign-off and the project's own checks on the routed top.
