@@ -62,7 +62,7 @@ Reserve (M2, M3, M4, M5, M6, M7)                          round 5     round 10  
 0.10, 0.15, 0.05, 0.15, 0.01, 0.10                        1,744       n/a         696 after 20
 ========================================================= =========== =========== ===========
 
-These trials did not go on to detailed routing, and how the detailed router takes M2 and M4 at a smaller reserve is not known.
+These trials did not go on to detailed routing, and how the detailed router takes M2 and M4 at a smaller reserve is not known. The whole global-route stage was also run on this tree with the third reserve and ten rounds: the route took 23 minutes to 773 overflows (432 on M6, 246 on M4), and the design repair after it took 275 seconds, where the flow's reserve had left it still running after an hour.
 
 A trial placement with the ready queue's region at a density of 0.50 (x 83.6 to 174.7 um), the pool being out of it, diverged in global placement like the trial at 0.45 in run top-band-3 (GPL-0305, overflow still at 0.91 after 1,150 iterations), so the queue stays at 0.60.
 
