@@ -18,6 +18,19 @@ flow = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 check = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
+
+# A script's content as a prerequisite: its stamp is rewritten, and so dated, only when the
+# script's content changes, so that a checkout's file dates alone start no stage again
+STAMP_DIR := $(BUILD_DIR)/stamps
+content = $(STAMP_DIR)/$(1).sha256
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $* | cut -d' ' -f1) && test -n "$$sum" || exit 1; \
+	test -f $@ && test "$$(cat $@)" = "$$sum" || echo $$sum > $@
+
+.PHONY: FORCE
+FORCE:
 step = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(3)
 
 PORT_RESULTS := $(BUILD_DIR)/wlp_port/results/asap7/wlp_port/base
@@ -52,7 +65,7 @@ $(PORT_RESULTS)/5_3_fillcell.odb: | $(PORT_RESULTS)/4_cts.odb
 # The routed ECO reads the router's own result, 5_3_fillcell.odb, and never writes it, so that it
 # runs again from the same layout whenever the route or the script changes. The finish stage reads
 # 5_route.odb, which takes a copy of the ECO's database.
-$(PORT_RESULTS)/5_4_eco.odb: $(PORT_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+$(PORT_RESULTS)/5_4_eco.odb: $(PORT_RESULTS)/5_3_fillcell.odb $(call content,flow/common/eco.tcl)
 	$(call step,wlp_port,common/eco.tcl,5_4_eco)
 
 define port_finish

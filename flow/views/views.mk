@@ -65,22 +65,25 @@ $(VIEWS_DIR)/$(1)/$(1)_typical.spef $(VIEWS_DIR)/$(1)/$(1)_fast.spef: $(VIEWS_DI
 	test -f $$@
 
 # Write each corner's model in a session of its own
-$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(VIEWS_DIR)/$(1)/$(1)_%.spef flow/views/$(1).sdc flow/views/write_model.tcl
+$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(VIEWS_DIR)/$(1)/$(1)_%.spef $(call content,flow/views/$(1).sdc) \
+	  $(call content,flow/views/write_model.tcl)
 	$$(call view_session,$(1),write_model.tcl,views_model_$$*,VIEW_CORNER=$$* VIEW_SPEF=$$< \
 	  VIEW_SDC_FILE=$(CURDIR)/flow/views/$(1).sdc VIEW_BLOCK_LIBS='$$(call view_block_libs,$(1),$$*)')
 	$(call view_note,$(1),$$(notdir $$@): write_timing_model at the $$* corner with flow/views/$(1).sdc and $$(notdir $$<))
 
 # Write the abstract, both netlists and the pin table in one session
 $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .v _physical.v _pins.csv) &: $(call view_results,$(1))/6_final.odb \
-	  flow/views/write_abstract.tcl | $(VIEWS_DIR)/$(1)/views.txt
+	  $(call content,flow/views/write_abstract.tcl) | $(VIEWS_DIR)/$(1)/views.txt
 	$$(call view_session,$(1),write_abstract.tcl,views_abstract)
 	$(call view_note,$(1),$(1).lef: write_abstract_lef -bloat_occupied_layers)
 	$(call view_note,$(1),$(1)_physical.v: write_verilog -include_pwr_gnd with every physical cell)
 	$(call view_note,$(1),$(1).v: write_verilog without the physical-only cells)
 
 # Write each mode's constraints as read on the routed layout at the slow corner
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: flow/$(1)/%.sdc $(VIEWS_DIR)/$(1)/$(1)_slow.spef flow/views/write_constraints.tcl
-	$$(call view_session,$(1),write_constraints.tcl,views_sdc_$$*,VIEW_MODE=$$* VIEW_MODE_SDC=$(CURDIR)/$$< \
+$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(call content,flow/$(1)/%.sdc) $(VIEWS_DIR)/$(1)/$(1)_slow.spef \
+	  $(call content,flow/views/write_constraints.tcl)
+	$$(call view_session,$(1),write_constraints.tcl,views_sdc_$$*,VIEW_MODE=$$* \
+	  VIEW_MODE_SDC=$(CURDIR)/flow/$(1)/$$*.sdc \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_slow.spef VIEW_BLOCK_LIBS='$$(call view_block_libs,$(1),slow)')
 	$(call view_note,$(1),$$(notdir $$@): write_sdc of flow/$(1)/$$*.sdc as read at the slow corner)
 

@@ -130,9 +130,9 @@ export SLEW_MARGIN = 20
 # step sets it again, so that a database from before a change gets the current reserve.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
-# The global route goes on with the overflow that its rounds leave, 284 after 60 rounds in run
-# top-band-5, so that the detailed router and sign-off report where it stands
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The global route goes on with the overflow that its rounds leave, so that the detailed router and
+# sign-off report where it stands. Ten rounds a pass: with 30, run top-band-5 took 2 h 20 min.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
 # make signoff fits a working day. Each pass took 20 to 30 minutes on 11 threads (run top-signoff-5),

@@ -20,7 +20,7 @@ views = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 # The top's flow, with the views of the routed partition
 top_flow = $(call flow,wlp_top) PORT_VIEWS=$(PORT_FINAL_VIEWS)
 
-.PHONY: views-port netlist-top synth-top place-top-final cts-top grt-top route-top final-top
+.PHONY: views-port netlist-top synth-top place-top-final cts-top grt-top route-top eco-top final-top
 .PHONY: timing-top early-top clean-top
 
 # Partition views of the placed partition, one session a corner
@@ -28,7 +28,7 @@ PORT_VIEW_FILES := $(PORT_EARLY_VIEWS)/wlp_port.lef $(addprefix $(PORT_EARLY_VIE
 
 views-port: $(PORT_VIEW_FILES)
 
-$(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb flow/views/write_views.tcl flow/views/wlp_port.sdc
+$(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb $(call content,flow/views/write_views.tcl) $(call content,flow/views/wlp_port.sdc)
 	mkdir -p $(PORT_EARLY_VIEWS)
 	$(call views,3_place.odb,slow)
 	$(call views,3_place.odb,fast)
@@ -61,8 +61,17 @@ $(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
 	$(top_flow) do-grt
 
-$(TOP_RESULTS)/5_route.odb: | $(TOP_RESULTS)/5_1_grt.odb
-	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: | $(TOP_RESULTS)/5_1_grt.odb
+	$(top_flow) do-5_2_route do-5_3_fillcell
+
+# The routed ECO, as for the partition: it reads the router's result and never writes it, and the
+# finish stage reads 5_route.odb, a copy of the ECO's database
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content,flow/common/eco.tcl)
+	$(call step,wlp_top,common/eco.tcl,5_4_eco) PORT_VIEWS=$(PORT_FINAL_VIEWS)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(top_flow) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: | $(TOP_RESULTS)/5_route.odb
 	$(top_flow) do-finish
@@ -71,7 +80,10 @@ $(TOP_RESULTS)/6_final.odb: | $(TOP_RESULTS)/5_route.odb
 place-top-final: | $(TOP_RESULTS)/3_place.odb
 cts-top: | $(TOP_RESULTS)/4_cts.odb
 grt-top: | $(TOP_RESULTS)/5_1_grt.odb
-route-top: | $(TOP_RESULTS)/5_route.odb
+route-top: | $(TOP_RESULTS)/5_3_fillcell.odb
+eco-top: $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(top_flow) do-5_route.sdc
 final-top: | $(TOP_RESULTS)/6_final.odb
 
 # Placed timing at the slow corner, SRAM pin access and macro supply pins
