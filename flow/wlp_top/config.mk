@@ -129,10 +129,14 @@ export SLEW_MARGIN = 20
 # Global routing. The floorplan stores the layer reserve in the database, and the global route
 # step sets it again, so that a database from before a change gets the current reserve.
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_pre.tcl
 # The global route goes on with the overflow that its rounds leave, so that the detailed router and
 # sign-off report where it stands. Ten rounds a pass: with 30, run top-band-5 took 2 h 20 min.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# No design repair in the global route stage. On the congested route, the incremental route after
+# the repair was still running after 60 minutes, against 21 minutes for the whole main route (run
+# top-band-6); the routed ECO stage repairs slew and hold on the routed layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
 # make signoff fits a working day. Each pass took 20 to 30 minutes on 11 threads (run top-signoff-5),
