@@ -137,6 +137,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # the repair was still running after 60 minutes, against 21 minutes for the whole main route (run
 # top-band-6); the routed ECO stage repairs slew and hold on the routed layout instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# No antenna repair in the stage either: on a route that ends with congestion, the repair drops the
+# global routes, so that the stage's parasitic estimate after it fails (EST-0005, run top-band-6;
+# the same calls on the partition's tree fail only when its route is made to overflow). The stage
+# found no antenna violation on this top, and the detailed route stage repairs antennas after it.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
 # make signoff fits a working day. Each pass took 20 to 30 minutes on 11 threads (run top-signoff-5),
