@@ -6,11 +6,12 @@ set_thread_count $::env(MAP_THREADS)
 puts "congestion_map: reading $::env(MAP_ODB)"
 read_db $::env(MAP_ODB)
 
-# Route globally with the top's layer reserve
+# Route globally as the top's global route stage does: its layer reserve, with M6 over the
+# partitions counted in full
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M2
-source [file join [file dirname [info script]] .. flow wlp_top fastroute.tcl]
+source [file join [file dirname [info script]] .. flow wlp_top global_route_pre.tcl]
 set rounds [expr {[info exists ::env(MAP_ROUNDS)] ? $::env(MAP_ROUNDS) : 5}]
 global_route -congestion_iterations $rounds -allow_congestion -verbose \
   -congestion_report_file $::env(MAP_DIR)/congestion.rpt

@@ -133,14 +133,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_pre.tcl
 # The global route goes on with the overflow that its rounds leave, so that the detailed router and
 # sign-off report where it stands. Ten rounds a pass: with 30, run top-band-5 took 2 h 20 min.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# No design repair in the global route stage. On the congested route, the incremental route after
-# the repair was still running after 60 minutes, against 21 minutes for the whole main route (run
-# top-band-6); the routed ECO stage repairs slew and hold on the routed layout instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-# No antenna repair in the stage either: on a route that ends with congestion, the repair drops the
-# global routes, so that the stage's parasitic estimate after it fails (EST-0005, run top-band-6;
-# the same calls on the partition's tree fail only when its route is made to overflow). The stage
-# found no antenna violation on this top, and the detailed route stage repairs antennas after it.
+# No antenna repair in the global route stage: on a route that ends with any congestion, the repair
+# drops the global routes, so that the stage's parasitic estimate after it fails (EST-0005, run
+# top-band-6; the same calls on the partition's tree fail only when its route is made to overflow).
+# The stage found no antenna violation on this top, and the detailed route stage repairs antennas.
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
