@@ -226,6 +226,9 @@ foreach inst [$block getInsts] {
 # resizer warns that it has no estimate (EST-0027), but it finds the misses from the extracted
 # parasitics that the timer holds, at every corner.
 remove_fillers
+# The level's own settings for the global route stage, where it has any: on the top, its layer
+# reserve, and incremental routes that end with the congestion that the global router counts
+source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
