@@ -50,12 +50,12 @@ Before these, commit 1027c7e let the skid register follow the read data while em
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each (`build/signoff/wlp_port`, `build/signoff/wlp_top`) and then the project's own checks, and writes the verdicts to `build/signoff/verdicts.txt` |
 | `make place-port`, `make eco-port`, `make final-port` | the partition through placement, through the routed ECO stage (`flow/common/eco.tcl`, which repairs slew, capacitance and hold on the extracted layout and routes only the nets it touches), or to routed GDS with that stage |
 | `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
-| `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode) |
+| `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode), and `make eco-top` is the routed ECO stage on the top's detailed route |
 | `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
 | `make views`, `make views-check`, `make views-check-case` | the hand-off views of both levels from their routed layouts, in `build/views/wlp_top/` and `build/views/wlp_port/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, the SDC of each mode and a pin table (`BUILD=` and `VIEWS_OUT=` name other folders); the check of the top's views against its layout and the interface specification, and its run on an abstract with a pin removed and a direction flipped |
-| `scripts/congestion_map.tcl`, `scripts/congestion_map.py`, `scripts/gds_picture.py` | a level's global route with the flow's layer reserve and its congestion by layer as CSV and as one picture (run in `openroad -gui` offscreen with `MAP_ODB`, `MAP_DIR` and `MAP_THREADS`), and a layout picture in colour from a merged GDS |
+| `scripts/congestion_map.tcl`, `scripts/congestion_map.py`, `scripts/gds_picture.py` | the top's global route as its global route stage runs it (the layer reserve, and M6 over the partitions counted in full) and its congestion by layer as CSV and as one picture (run in `openroad -gui` offscreen with `MAP_ODB`, `MAP_DIR` and `MAP_THREADS`), and a layout picture in colour from a merged GDS |
 
-The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder.
+The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder. A stage that depends on one of the project's scripts is redone when that script's content changes, not its date alone (content stamps in `build/flow/stamps/`).
 
 | folder | content |
 |---|---|
