@@ -55,7 +55,7 @@ Before these, commit 1027c7e let the skid register follow the read data while em
 | `make views`, `make views-check`, `make views-check-case` | the hand-off views of both levels from their routed layouts, in `build/views/wlp_top/` and `build/views/wlp_port/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, the SDC of each mode and a pin table (`BUILD=` and `VIEWS_OUT=` name other folders); the check of the top's views against its layout and the interface specification, and its run on an abstract with a pin removed and a direction flipped |
 | `scripts/congestion_map.tcl`, `scripts/congestion_map.py`, `scripts/gds_picture.py` | the top's global route as its global route stage runs it (the layer reserve, and M6 over the partitions counted in full) and its congestion by layer as CSV and as one picture (run in `openroad -gui` offscreen with `MAP_ODB`, `MAP_DIR` and `MAP_THREADS`), and a layout picture in colour from a merged GDS |
 
-The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder. A stage that depends on one of the project's scripts is redone when that script's content changes, not its date alone (content stamps in `build/flow/stamps/`).
+The flow needs these tools on the machine: `signoff` (the sign-off command, which judges every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache folder. The routed ECO stages and the hand-off views are redone when the content of a script that they read changes, not its date alone (content stamps in `build/flow/stamps/`); the flow's other stages are redone only when their result is missing.
 
 | folder | content |
 |---|---|
