@@ -62,4 +62,15 @@ The first detailed route, on the stage's database with 718 overflows, stood at 8
 Detailed route
 --------------
 
-Not yet run.
+The detailed route (``make route-top NUM_CORES=14``, six passes) started from the stage's database with 21 overflows. Its count after each pass, against run top-signoff-5 on the previous floorplan:
+
+=========== ============== ==============
+Pass        top-band-6     top-signoff-5
+=========== ============== ==============
+0           48,964         20,835
+1           30,846         5,588
+2           29,840         4,595
+3           21,615         1,440
+=========== ============== ==============
+
+The passes took 13 to 22 minutes each. The router falls more slowly than on the previous floorplan, whose band was 58.6 um tall at 35.7% against 46% here, so the global route's 21 overflows do not tell where the detailed router is held; its report of where the violations lie comes at the end of the sixth pass. Passes 4 and 5, the finish and sign-off were still running when this was written.
