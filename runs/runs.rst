@@ -303,3 +303,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_band_5.rst``
+   * - top-band-6
+     - wlp_top
+     - 9b6fbec
+     - run top-band-5's tree; global route stage with M6 over the partitions counted in full (21 overflows) and its design and timing repair; detailed route at 21,615 violations after four of six passes
+     - +0.8 inside the 20 ps margin, global-route parasitics
+     - -
+     - -
+     - 21
+     - 21,615
+     - -
+     - ``top_band_6.rst``
