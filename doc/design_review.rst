@@ -144,7 +144,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - M6 over the SRAM block is over capacity. Over the east pair's left macro run 384 read bits and about 190 slice nets (about 575) and over its right macro about 560, against 525 tracks less the supply straps and the clock trunk. The beat buses of the partitions beside the block were not counted, and a net that leaves the band on M5 crosses partition area.
      - serious
      - About 100 nets at each east macro rise on M7 and run on M6 over partitions 3 and 7, which offer about 1,390 M6 tracks a row. The beat buses of partitions 2, 3, 6 and 7 run west on M6 over their own row and come down west of the block. M5 is not used for the step.
-     - Global route by layer, run top-band-6: the global router counted M6 over each partition at about half its tracks, so the detour over the partitions stayed unused and 718 overflows remained, 390 on M6, over the SRAM block's west half. With M6 over the partitions counted in full (``flow/wlp_top/global_route_pre.tcl``) the same tree routed to 21 overflows, 12 on M6, at pair 0's channel. Open: the detailed route of that run.
+     - Global route by layer, run top-band-6: the global router counted M6 over each partition at about half its tracks, so the detour over the partitions stayed unused and 718 overflows remained, 390 on M6, over the SRAM block's west half. With M6 over the partitions counted in full (``flow/wlp_top/global_route_pre.tcl``) the same tree routed to 21 overflows, 12 on M6, at pair 0's channel. Open: its detailed route left 18,702 violations on M2 to M5, most of them in pair 0's pin channel and the ready queue's region.
    * - C11
      - The plan held clock pins to 60 ps at the typical corner, while a clock-path slew limit in the SDC must be measured at every corner and mode and met by the tree at the slow corner.
      - moderate
@@ -174,7 +174,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - 52% leaves no room for the known congestion. A pin channel (8.64 x 33.6 um, about 290 um2) must hold two slices and the hold buffers on their 272 write pins, and no area is given. The die ceiling leaves 2,240 um2, about 6.6 um of band.
      - moderate
      - The plan estimates a slice at about 40 um2, so a pair takes under a third of the channel before its buffers, and states the ceiling's room. The target stands. The ready queue's density is set by a region or padding on the congestion map, and the rule of three floorplans applies.
-     - The slices are placed in the pin channels (``flow/wlp_top/bank_slices.tcl``, runs top-band-1 to top-band-6). Congestion by layer at global route, run top-band-6: 21 overflows, 20 of them at pair 0's channel (x 180 to 200 um). Open: the channels' density figures and the detailed route.
+     - The slices are placed in the pin channels (``flow/wlp_top/bank_slices.tcl``, runs top-band-1 to top-band-6). Congestion by layer at global route, run top-band-6: 21 overflows, 20 of them at pair 0's channel (x 180 to 200 um). Its detailed route left 10,300 violations in bank 0's side of pair 0's channel and 2,052 in pair 1's channel. Open: the channels' density.
    * - C17
      - Leaving shift mode is unspecified. When ``test_mode`` falls, the core logic can leave and re-enter reset from a random state, and the root clock mux can pass a glitch if ``test_mode`` changes while clocks run.
      - moderate

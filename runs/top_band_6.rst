@@ -71,6 +71,26 @@ Pass        top-band-6     top-signoff-5
 1           30,846         5,588
 2           29,840         4,595
 3           21,615         1,440
+4           19,647         967
+5           18,702         817
 =========== ============== ==============
 
-The passes took 13 to 22 minutes each. The router falls more slowly than on the previous floorplan, whose band was 58.6 um tall at 35.7% against 46% here, so the global route's 21 overflows do not tell where the detailed router is held; its report of where the violations lie comes at the end of the sixth pass. Passes 4 and 5, the finish and sign-off were still running when this was written.
+The passes took 13 to about 30 minutes each, 2 hours 37 minutes in all (9,396 s); the last two shared the machine with a CI run. The router falls more slowly than on the previous floorplan, whose band was 58.6 um tall at 35.7% against 46% here. The 18,702 violations left (``5_route_drc.rpt``, binned with ``scripts/drc_tiles.py``) gather in bank 0's side of pair 0's pin channel and under the block's south edge, in pair 1's channel, and in the ready queue's region; 739 of them involve VDD or VSS. They are end-of-line keep-outs, shorts and spacing on M2 to M5, the layers of the SRAM pins, the slices and the hold buffers in the channels::
+
+    18702 violations
+    tile x   180-  190 y   100-  110: 5353
+    tile x   180-  190 y    90-  100: 3503
+    tile x   210-  220 y    90-  100: 2052
+    tile x   120-  130 y   110-  120: 1521
+    tile x   180-  190 y   110-  120: 1452
+    tile x   130-  140 y   110-  120: 808
+    tile x   190-  200 y    90-  100: 726
+    Lef58EolKeepOut on M4: 2670
+    Lef58EolKeepOut on M3: 1979
+    Short on M2: 1930
+    Lef58EolKeepOut on M2: 1761
+    Short on M3: 1613
+    Short on M4: 1175
+    Lef58EolKeepOut on M5: 1110
+
+The global route left 20 of its 21 overflows in the same place, x 180 to 200 um and y 90 to 110 um. Pair 0's channel holds both banks' pins, the slices of banks 0 and 1 and the hold buffers on their inputs, and is the first channel that the beat, the fill selects and the slot numbers for all four pairs pass on their way east from the arbiter; the ready queue is still placed at a density of 0.60. The next floorplan is judged on the density in those two places. The routed ECO stage was not run on this route, whose violations are not the last few that it is meant for.

@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with 21 overflows after the tree, now that the global router counts M6 over the partitions in full, where it had counted half (run top-band-6, 718 overflows before); its detailed route stood at 21,615 violations after four of its six passes, against 1,440 on the previous floorplan, and the revised top has not been through sign-off. The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. Every miss is listed in `signoff/pending` and under Open items.
+**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with 21 overflows after the tree, now that the global router counts M6 over the partitions in full, where it had counted half (run top-band-6, 718 overflows before); its detailed route left 18,702 violations after its six passes, against 817 on the previous floorplan, most of them in pair 0's pin channel and the ready queue's region, and the revised top has not been through sign-off. The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. Every miss is listed in `signoff/pending` and under Open items.
 
 ![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
@@ -75,7 +75,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 Each item has its row in `signoff/pending`.
 
-- The revised top is not routed clean. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 521 overflows after 25 of its 30 rounds, against 64,108 in run top-band-2, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. With the slot pool packed west of the queue, global routing after the tree ended at 284 overflows (194 on M6) after 60 rounds and 2 hours 20 minutes, and the flow now goes on with the overflow left (run top-band-5). The router counts the M6 supply straps into its layer reserve, so M6 keeps 80% of its tracks at any reserve above 0. It also counted M6 over each partition at about half its tracks, although the partition's abstract has nothing on M6, so the planned detour over the partitions stayed unused; with M6 there counted in full (`flow/wlp_top/global_route_pre.tcl`) and a smaller reserve on M2 to M5, the route after the tree came to 21 overflows in 3.4 minutes (run top-band-6). Its detailed route stood at 21,615 violations after four of six passes, falling more slowly than the previous floorplan's (1,440 after four); where they lie is not yet known.
+- The revised top is not routed clean. With the band at 52% (38.88 um) global routing overflowed by 8,620 over the SRAM block, where only M6 runs east and west, and the ready queue (run top-band-1). At 46%, the tallest band under the 76,700 um2 ceiling, the placed top overflowed by 2,185, but after the tree by 63,411, most of it over the ready queue's region, which the tree had filled with 128 entry clock trees and 427 hold buffers (run top-band-2). The third attempt keeps that placement and builds the tree without the tree builder's double spacing below the trunk: global routing after the tree came down to 521 overflows after 25 of its 30 rounds, against 64,108 in run top-band-2, most of them at pair 0's channel and the ready queue (run top-band-3); the ready queue at 0.45 made the global placer diverge. With the slot pool packed west of the queue, global routing after the tree ended at 284 overflows (194 on M6) after 60 rounds and 2 hours 20 minutes, and the flow now goes on with the overflow left (run top-band-5). The router counts the M6 supply straps into its layer reserve, so M6 keeps 80% of its tracks at any reserve above 0. It also counted M6 over each partition at about half its tracks, although the partition's abstract has nothing on M6, so the planned detour over the partitions stayed unused; with M6 there counted in full (`flow/wlp_top/global_route_pre.tcl`) and a smaller reserve on M2 to M5, the route after the tree came to 21 overflows in 3.4 minutes (run top-band-6). Its detailed route left 18,702 violations after six passes, against 817 on the previous floorplan: 10,300 in bank 0's side of pair 0's pin channel, where the global route had left 20 of its 21 overflows, 2,052 in pair 1's channel and about 3,250 in the ready queue's region, on M2 to M5 (run top-band-6). The density in the channels and the ready queue is the next floorplan question.
 - On the revised top the slot pool is packed after global placement west of the ready queue's region (`flow/wlp_top/slot_pool.tcl`), and its next-slot loop misses by 95.0 ps at placement with ideal clocks, against 383.0 ps when global placement had spread its registers from x = 0 to 207 um (runs top-band-2, top-band-5). The launch registers are clocked 31.6 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`), because `launch_ready`'s input delay counts from a late arrival while they capture on an early one. The tree's repair then meets setup on estimated parasitics, against -165.8 ps before, but puts in 530 hold buffers, many of them at the launch registers' scan inputs (run top-band-5). None of this is yet measured on a routed top.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` on run top-signoff-5's layout: `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.8 ps optimistic. The partition views that the top is signed off with have the same gap.
