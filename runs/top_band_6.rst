@@ -95,4 +95,4 @@ The passes took 13 to about 30 minutes each, 2 hours 37 minutes in all (9,396 s)
 
 The global route left 20 of its 21 overflows in the same place, x 180 to 200 um and y 90 to 110 um. Pair 0's channel holds both banks' pins, the slices of banks 0 and 1 and the hold buffers on their inputs, and is the first channel that the beat, the fill selects and the slot numbers for all four pairs pass on their way east from the arbiter; the ready queue is still placed at a density of 0.60. The next floorplan is judged on the density in those two places. The routed ECO stage was not run on this route, whose violations are not the last few that it is meant for.
 
-The routed top's GDS, with the partitions' layouts inside, is ``runs/pictures/top_band_6_layers.png`` (``scripts/gds_picture.py``, M1 to M6, M6 in cyan on top). The M6 wiring leaves the band over the partitions of the middle two columns, north and south, as the plan intended for the through-traffic that M6 over the SRAM block cannot take.
+The routed top's GDS, with the partitions' layouts inside, is ``runs/pictures/top_band_6_layers.png`` (``scripts/gds_picture.py``, M1 to M6, M6 in cyan on top). The M6 wiring leaves the band over the partitions of the three eastern columns, north and south, most widely over the middle two, as the plan intended for the through-traffic that M6 over the SRAM block cannot take.
