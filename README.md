@@ -14,8 +14,8 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -81.9 ps routed on the previous RTL (run top-signoff-5); on the revised top 0 ps after the tree's repair (run top-band-5), from -165.8 ps (run top-band-2), placement estimates | port-eco-1, top-signoff-5, top-band-5 |
-| hold slack, SS and FF | 0 ps | +9.1 ps | func -2.5 ps at FF, shift -12.8 ps at FF (run top-signoff-5) | port-eco-1, top-signoff-5 |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -78.9 ps on the revised top as routed, 18,702 router violations left (run top-band-6); 0 ps after the tree's repair on estimated parasitics (run top-band-5); -81.9 ps routed on the previous RTL (run top-signoff-5) | port-eco-1, top-band-6, top-band-5, top-signoff-5 |
+| hold slack, SS and FF | 0 ps | +9.1 ps | func -20.4 ps at FF on the revised top as routed, no routed ECO (run top-band-6); func -2.5 ps, shift -12.8 ps at FF (run top-signoff-5) | port-eco-1, top-band-6, top-signoff-5 |
 | launch bound | later of six cycles after a wave completes and one after the wave ahead | n/a | asserted on every wave of every bench run, all pass | CI |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | CI |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | CI |
@@ -27,10 +27,10 @@ Figures name the run in `runs/` that made them. Figures that pass through the SR
 | skew per domain | at most 100 ps | 16.5 ps core_clk, 18.1 ps se_clk at SS (run port-eco-1) | 107.4 ps at SS on the previous tree (run top-signoff-5); the trunk gave 80.0 ps at SS and 66.8 ps at FF in a trial on that run's placement, estimates | top-signoff-5, own check |
 | core_clk insertion | under 595 ps (plan: about 520) | 171.8 ps inside the partition at SS (run port-eco-1) | 594.0 ps on the previous tree; 389.1 ps mean at the registers after the trunk, and 506.1 ps to the latest sink in the trial, estimates | top-signoff-5, top-signoff-6 |
 | hold buffers | under 8% of cell area | 4.87% (run port-eco-1) | 1.50% routed (run top-signoff-5) | own check |
-| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.18% VDD, 0.16% VSS (run port-eco-1) | 3.13% VSS on the previous grid (run top-signoff-5); 0.86% VSS and 0.57% VDD with every row strapped, on that layout's grid rebuilt, own IR script, estimate | top-signoff-5 |
+| static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.18% VDD, 0.16% VSS (run port-eco-1) | 0.80% VDD, 0.84% VSS by sign-off on the revised top, every row strapped (run top-band-6), estimate; 3.13% VSS on the previous grid (run top-signoff-5) | top-band-6, top-signoff-5 |
 | SRAM power at full rate | 1.8 mW a bank (the IR analysis's figure) | n/a | 1.78 to 1.82 mW a bank, 6 of 8 over, estimate (2.22 to 2.27 mW before the idle mask change) | own check, workload run |
-| DRC and LVS | clean | clean (run port-eco-1) | 677 router violations, 44 LVS shorts on the previous floorplan (run top-signoff-5); the revised top is not routed | top-signoff-5 |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF FAIL on run top-signoff-5; not run on the revised top | port-eco-1, top-signoff-5 |
+| DRC and LVS | clean | clean (run port-eco-1) | 18,702 router violations on the revised top, decks not run (run top-band-6); 677 router violations and 44 LVS shorts on the previous floorplan (run top-signoff-5) | top-band-6, top-signoff-5 |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed, 6 not applicable | SIGNOFF FAIL on run top-signoff-5; on the revised top only the layout and timing groups were run (run top-band-6) | port-eco-1, top-signoff-5, top-band-6 |
 
 **RTL freeze.** The RTL was frozen at commit 54d8656 and is declared frozen again at commit 10cd36a, after three changes for closure, each with its reason from a report:
 
