@@ -96,3 +96,15 @@ The passes took 13 to about 30 minutes each, 2 hours 37 minutes in all (9,396 s)
 The global route left 20 of its 21 overflows in the same place, x 180 to 200 um and y 90 to 110 um. Pair 0's channel holds both banks' pins, the slices of banks 0 and 1 and the hold buffers on their inputs, and is the first channel that the beat, the fill selects and the slot numbers for all four pairs pass on their way east from the arbiter; the ready queue is still placed at a density of 0.60. The next floorplan is judged on the density in those two places. The routed ECO stage was not run on this route, whose violations are not the last few that it is meant for.
 
 The routed top's GDS, with the partitions' layouts inside, is ``runs/pictures/top_band_6_layers.png`` (``scripts/gds_picture.py``, M1 to M6, M6 in cyan on top). The M6 wiring leaves the band over the partitions of the three eastern columns, north and south, most widely over the middle two, as the plan intended for the through-traffic that M6 over the SRAM block cannot take.
+
+Finish and sign-off's layout and timing groups
+----------------------------------------------
+
+The finish and GDS ran on the router's database as it stood (``5_3_fillcell.odb`` copied to ``5_route.odb``), without the routed ECO stage. Sign-off was run on its layout and timing groups only (``signoff run signoff/wlp_top.toml --only layout,timing -j 14``, its own output folder), not on its function, logic and deck groups:
+
+- placement, grid, macros, parasitics, corners and power pass; antenna is not applicable (the kit has no antenna rules).
+- IR drop: 0.80% on VDD and 0.84% on VSS, against 1.9% for the top, with every row strapped (estimates: each SRAM at 1.8 mW, typical-only view). The row that the pending list held for VSS (3.13% in run top-signoff-5) was removed, as sign-off asked.
+- routing: 4 of 43 items pass; the router's violations, with cut shorts on V2 to V6 in pair 0's channel and the ready queue's region.
+- setup at SS: -78.9 ps, ``u_context.c_select[9]`` to bank 1's SRAM ``wdata_in[33]``, a path through pair 0's channel; 574 of 17,299 endpoints miss, by 10.46 ns in all.
+- hold at FF: -20.4 ps, ``u_axi_regs.batch_age[7]`` to ``u_axi_regs.ctl_batch_age[7]``, 25 endpoints.
+- slew: 204 pins over 320 ps at SS in both modes (137 at TT, 143 at FF), worst ``_41571_/A2`` at 457.8 ps; the stage's design repair ran on global-route parasitics and the routed ECO stage was not run.
