@@ -108,3 +108,7 @@ The finish and GDS ran on the router's database as it stood (``5_3_fillcell.odb`
 - setup at SS: -78.9 ps, ``u_context.c_select[9]`` to bank 1's SRAM ``wdata_in[33]``, a path through pair 0's channel; 574 of 17,299 endpoints miss, by 10.46 ns in all.
 - hold at FF: -20.4 ps, ``u_axi_regs.batch_age[7]`` to ``u_axi_regs.ctl_batch_age[7]``, 25 endpoints.
 - slew: 204 pins over 320 ps at SS in both modes (137 at TT, 143 at FF), worst ``_41571_/A2`` at 457.8 ps; the stage's design repair ran on global-route parasitics and the routed ECO stage was not run.
+- clocks: 11 of 13 items pass. Port skew is within its limits (core_clk 41.5 ps at SS against 47 ps, ``scan_clk`` 44.6 ps at FF against 500 ps). Clock-pin slew at TT fails in both modes: 111.15 ps at a ready queue entry register's clock pin, 642 of 6,787 pins over 60 ps.
+- sdc, constrained and exceptions pass.
+
+The verdict is SIGNOFF FAIL (9 groups passed; ir failed only on the removed pending row; routing, slack, clocks and electrical open), on a partial run that is not a sign-off. The audit of the timing groups took 38 minutes of the run's 40.
