@@ -80,7 +80,7 @@ Each item has its row in `signoff/pending`.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` on run top-signoff-5's layout: `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.8 ps optimistic. The partition views that the top is signed off with have the same gap.
 - Flat timing on run top-signoff-5's layout, with the script now counting the batch ports from the se_clk pin and the means over the top's own registers: the batch inputs miss setup by 12.3 ps at SS (117 endpoints) and `batch4_ready` to `batch7_ready` by 3.0 to 7.2 ps; shift hold misses by 14.4 ps at SS and 12.8 ps at FF at ports (run top-signoff-5, checks at commit 769a482). The partition views leave out about 38 ps of derate on the batch inputs' delay chains.
-- Every sign-off figure of the top in `signoff/pending` is from run top-signoff-5 on the previous floorplan: routing (677 violations), DRC and LVS, setup, hold, clock-pin slew (335 pins over 60 ps at TT), the root mux select's slew (now an INVx3), and IR (now strapped on every row).
+- The revised top's sign-off figures come from a run of sign-off's layout and timing groups only, on the route with 18,702 violations and without the routed ECO stage (run top-band-6): IR passes (0.80% VDD, 0.84% VSS, estimates); setup -78.9 ps at SS through pair 0's channel, hold -20.4 ps at FF, 204 pins over the slew limit, 642 clock pins over 60 ps at TT, port skew within its limits. DRC and LVS figures are still those of run top-signoff-5 on the previous floorplan, since the decks were not run on the revised top.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,899 synthesized cells at 16 (run top-signoff-6), against about 19,000 planned. Both levels place 185,850 cells against about 203,000. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them.
 - No single `make signoff` from an empty build folder has run at the current commit.
