@@ -159,7 +159,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - The top's VSS dropped 21.9 mV (3.13%). Its share of 1.9% is 13.3 mV, a cut of 39%, and nothing shows that strapping every row reaches it. The reference voltage is not stated.
      - moderate
      - The plan states the 0.7 V reference and the 13.3 mV share, and that the rest of VSS stayed under 1.9% in run top-signoff-5. That the strapping reaches the share is an expectation.
-     - Open: no sign-off IR run with every row strapped. The summed IR check over both levels follows it.
+     - Sign-off's IR check on the revised top with every row strapped, routed in run top-band-6 (layout and timing groups only): 0.80% on VDD and 0.84% on VSS, estimates with each SRAM at 1.8 mW. Open: the summed IR check over both levels, which reads a whole sign-off run of the top.
    * - C14
      - The record-batch ports are underspecified. At 1.25 GHz ``batch_ready`` has about 180 ps after the se insertion and no insertion limit, the minimum delays are not given, and in shift mode ``scan_clk`` clocks these registers, so the ``se_clk`` pin is no reference.
      - moderate

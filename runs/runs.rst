@@ -306,10 +306,10 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-band-6
      - wlp_top
      - 9b6fbec
-     - run top-band-5's tree; global route stage with M6 over the partitions counted in full (21 overflows) and its design and timing repair; detailed route, 18,702 violations after six passes, most in pair 0's pin channel
-     - +0.8 inside the 20 ps margin, global-route parasitics
-     - -
-     - -
+     - run top-band-5's tree; global route stage with M6 over the partitions counted in full (21 overflows) and its design and timing repair; detailed route, 18,702 violations after six passes, most in pair 0's pin channel; finish without the ECO stage; sign-off's layout and timing groups
+     - -78.9
+     - -10,460 (all endpoints)
+     - -20.4
      - 21
      - 18,702
      - -
