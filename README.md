@@ -2,11 +2,11 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with 21 overflows after the tree, now that the global router counts M6 over the partitions in full, where it had counted half (run top-band-6, 718 overflows before); its detailed route left 18,702 violations after its six passes, against 817 on the previous floorplan, most of them in pair 0's pin channel and the ready queue's region, and the revised top has not been through sign-off. The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. Every miss is listed in `signoff/pending` and under Open items.
+**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with 21 overflows after the tree, now that the global router counts M6 over the partitions in full, where it had counted half (run top-band-6, 718 overflows before); its detailed route left 18,702 violations after its six passes, against 817 on the previous floorplan, most of them in pair 0's pin channel and the ready queue's region; sign-off's layout and timing groups alone were run on it (IR passes, setup -78.9 ps at SS). The last routed and signed-off top is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL, and every top figure below that names it comes from that layout. Every miss is listed in `signoff/pending` and under Open items.
 
 ![The routed top of run top-signoff-5, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/wlp_top_layers.png)
 
-The routed top of run top-signoff-5, drawn from its GDS with the partitions' layouts inside (`scripts/gds_picture.py`, M1 blue, M2 red, M3 green, M4 amber, M5 violet, M6 cyan). The revised top as placed is `runs/pictures/top_band_5_place.png`, and its congestion map by layer after the tree `runs/pictures/top_band_5_congestion.png`. The signed-off partition of run port-eco-1 is `runs/pictures/wlp_port_layers.png`.
+The routed top of run top-signoff-5, drawn from its GDS with the partitions' layouts inside (`scripts/gds_picture.py`, M1 blue, M2 red, M3 green, M4 amber, M5 violet, M6 cyan). The revised top as placed is `runs/pictures/top_band_5_place.png`, its congestion map by layer after the tree `runs/pictures/top_band_6_congestion.png` (with M6 over the partitions counted at half, as the router did before run top-band-6), and the revised top as routed with its violations `runs/pictures/top_band_6_layers.png`. The signed-off partition of run port-eco-1 is `runs/pictures/wlp_port_layers.png`.
 
 ## Targets and results
 
