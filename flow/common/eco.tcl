@@ -235,7 +235,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 repair_design_helper
 
-# Repair hold only where the routed layout misses it
+# Repair setup, then hold, only where the routed layout misses it. Setup comes first, since its
+# resizing moves hold slack and the hold repair keeps setup. The setup repair may only resize and
+# add buffers: the stage routes again the nets of new and resized cells, and a pin swap, a cloned
+# gate or a removed buffer would move loads between nets whose wiring stays.
+if {[worst_slack -max] < 0} {
+  repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 if {[worst_slack -min] < 0} {
   repair_timing_helper -hold
 }
@@ -250,8 +256,34 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] new or resized cells: [dict keys $changed]"
 
+# Collect the signal nets in the design-rule violations that the detailed route left, which are
+# routed again with the nets of the changed cells. A missing report stops the stage.
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $drc_report]} {
+  utl::error FLW 951 "eco: no detailed route report $drc_report"
+}
+set drc_nets [dict create]
+set drc_count 0
+set in [open $drc_report]
+foreach line [split [read $in] \n] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr drc_count
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set drc_nets [$net getName] $net
+    }
+  }
+}
+close $in
+puts "eco: $drc_count violations in [file tail $drc_report], on [dict size $drc_nets] signal nets: [dict keys $drc_nets]"
+
 # Leave the layout as it is when nothing needs repair
-if {![dict size $changed]} {
+if {![dict size $changed] && ![dict size $drc_nets]} {
   file copy -force $source_odb $result_odb
   puts "eco: nothing to repair, $source_odb copied to $result_odb"
   exit
@@ -274,7 +306,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wiring of every net on a changed cell and route those nets globally
+# Drop the wiring of every net on a changed cell and of every net in a violation, and route those
+# nets globally
 set routed [dict create]
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -285,6 +318,12 @@ dict for {name inst} $changed {
         odb::dbWire_destroy [$net getWire]
       }
     }
+  }
+}
+dict for {name net} $drc_nets {
+  dict set routed $name 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental

@@ -65,21 +65,24 @@ for {set pair 0} {$pair < [dict size $banks] / 2} {incr pair} {
   }
   set cone [grow_cone $group $candidates [list $left $right]]
 
-  # Spread the cells that lie outside over the channel, keeping their height in the band
+  # Spread the cells that lie outside over the channel's width
   set moved 0
   set phase 0.0
   foreach inst [$group getInsts] {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
     if {$x < $x0 || $x + $width > $x1} {
       set phase [expr {fmod($phase + $spread, 1.0)}]
       set x [expr {$x0 + round($phase * ($x1 - $x0 - $width))}]
       incr moved
     }
-    set y [expr {min(max($y, $band_bottom), $band_top - $height)}]
     $inst setLocation $x $y
   }
+  # and over the band's height, in their order from south to north. Kept at the height where global
+  # placement left them, pair 0's slices packed to 60 to 74% of the channel's area from 92 to 118 um
+  # and pair 1's to 73 to 77% from 90 to 96 um, under the most of the detailed router's
+  # violations, while the channel's north end stood at 13 to 34% (global route of run top-band-6).
+  spread_by_rank [$group getInsts] $band_bottom $band_top
   puts [format "Bank slices: pair %d, %d cells (%.1f um2), %d moved into x %.3f to %.3f um" $pair \
     [expr {$cone + 2}] [group_area $group] $moved [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
   odb::dbGroup_destroy $group

@@ -85,3 +85,52 @@ proc group_area {group} {
   }
   return $area
 }
+
+# Find the band between the two rows of partitions: returns its bottom and top in database units
+proc band_bounds {} {
+  set bottom ""
+  set top ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "wlp_port"} {
+      continue
+    }
+    if {[$inst getOrient] eq "MX"} {
+      set bottom [[$inst getBBox] yMax]
+    } else {
+      set top [[$inst getBBox] yMin]
+    }
+  }
+  if {$bottom eq "" || $top eq ""} {
+    utl::error FLW 845 "band_bounds: no partition found above or below the band"
+  }
+  return [list $bottom $top]
+}
+
+# Spread cells evenly in height between bottom and top (database units), keeping their order from
+# south to north and their x. Each cell takes a share of the height in proportion to its area, so
+# that a cluster left by global placement becomes an even column; the detailed placer legalizes.
+proc spread_by_rank {insts bottom top} {
+  set order {}
+  set total 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend order [list $inst [expr {([$box yMin] + [$box yMax]) / 2}] $area]
+    set total [expr {$total + $area}]
+  }
+  if {$total <= 0.0} {
+    return 0
+  }
+  set done 0.0
+  foreach entry [lsort -integer -index 1 $order] {
+    lassign $entry inst centre area
+    set height [[$inst getMaster] getHeight]
+    set y [expr {round($bottom + ($done + $area / 2.0) / $total * ($top - $bottom) - $height / 2.0)}]
+    set y [expr {min(max($y, $bottom), $top - $height)}]
+    lassign [$inst getLocation] x old
+    $inst setLocation $x $y
+    set done [expr {$done + $area}]
+  }
+  return [llength $order]
+}

@@ -6,9 +6,12 @@
 # 100 um apart (half-perimeter, placed top of run top-route-3), so the leaves stay; the root
 # buffer goes, and the clock gate, one size up, drives the two leaves itself.
 
+source [file join [file dirname [info script]] cone.tcl]
+
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
 set thinned 0
+set clock_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_ready_queue\.g_entry\\?\[[0-9]+\\?\]\.u_gate\.icg$} [$inst getName]]} {
     continue
@@ -52,8 +55,18 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
   $inst setDoNotTouch $kept
   incr thinned
+  lappend clock_cells $inst {*}[lmap iterm $leaves {$iterm getInst}]
 }
 if {$thinned == 0} {
   utl::error FLW 902 "queue_clock: no root buffer found below the ready queue's entry clock gates"
 }
 puts "queue_clock: root buffers removed below $thinned entry clock gates, which are now ICGx2"
+
+# Spread the gates and their leaves over the band's height. Each entry's registers stand across the
+# whole queue, so every leaf sat at the centre of its half and every gate between its two: the 128
+# gates and 256 leaves packed the band's middle rows to 73 to 85% of their area at x 120 to 140 um,
+# under most of the ready queue's detailed-route violations (global route of run top-band-6). A
+# leaf's registers span the band's height, so the leaf's longest wire grows by at most half of it;
+# the branch balance that follows takes the new arrivals.
+lassign [band_bounds] band_bottom band_top
+puts "queue_clock: [spread_by_rank $clock_cells $band_bottom $band_top] gates and leaf buffers spread over the band's height"
