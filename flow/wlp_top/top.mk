@@ -61,8 +61,9 @@ $(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
 	$(top_flow) do-grt
 
+# The routed ECO reads the constraints as 5_route.sdc, which the flow copies from the global route's
 $(TOP_RESULTS)/5_3_fillcell.odb: | $(TOP_RESULTS)/5_1_grt.odb
-	$(top_flow) do-5_2_route do-5_3_fillcell
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The routed ECO, as for the partition: it reads the router's result and never writes it, and the
 # finish stage reads 5_route.odb, a copy of the ECO's database
