@@ -314,3 +314,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 18,702
      - -
      - ``top_band_6.rst``
+   * - top-band-7
+     - wlp_top
+     - fa53d05
+     - top-band-6's floorplan from global placement, bank slices and entry clock cells spread over the band's height; global route stage (no overflow); detailed route, 5,831 violations after six passes, most in the ready queue's region; routed ECO stage stopped in its incremental global route; finish without it; sign-off's layout and timing groups, own clock-tree check passes
+     - -44.7
+     - -4,556 (all endpoints)
+     - -10.2
+     - 0
+     - 5,831
+     - -
+     - ``top_band_7.rst``
