@@ -144,7 +144,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - M6 over the SRAM block is over capacity. Over the east pair's left macro run 384 read bits and about 190 slice nets (about 575) and over its right macro about 560, against 525 tracks less the supply straps and the clock trunk. The beat buses of the partitions beside the block were not counted, and a net that leaves the band on M5 crosses partition area.
      - serious
      - About 100 nets at each east macro rise on M7 and run on M6 over partitions 3 and 7, which offer about 1,390 M6 tracks a row. The beat buses of partitions 2, 3, 6 and 7 run west on M6 over their own row and come down west of the block. M5 is not used for the step.
-     - Global route by layer, run top-band-6: the global router counted M6 over each partition at about half its tracks, so the detour over the partitions stayed unused and 718 overflows remained, 390 on M6, over the SRAM block's west half. With M6 over the partitions counted in full (``flow/wlp_top/global_route_pre.tcl``) the same tree routed to 21 overflows, 12 on M6, at pair 0's channel. Open: its detailed route left 18,702 violations on M2 to M5, most of them in pair 0's pin channel and the ready queue's region.
+     - Global route by layer, run top-band-6: the global router counted M6 over each partition at about half its tracks, so the detour over the partitions stayed unused and 718 overflows remained, 390 on M6, over the SRAM block's west half. With M6 over the partitions counted in full (``flow/wlp_top/global_route_pre.tcl``) the same tree routed to 21 overflows, 12 on M6, at pair 0's channel. With the slices and the ready queue's entry clock cells spread over the band's height, the global route after the tree has no overflow (run top-band-7). Open: the detailed route leaves 5,831 violations on M2 to M5, most of them in the ready queue's region (run top-band-7; 18,702 in run top-band-6).
    * - C11
      - The plan held clock pins to 60 ps at the typical corner, while a clock-path slew limit in the SDC must be measured at every corner and mode and met by the tree at the slow corner.
      - moderate
@@ -159,7 +159,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - The top's VSS dropped 21.9 mV (3.13%). Its share of 1.9% is 13.3 mV, a cut of 39%, and nothing shows that strapping every row reaches it. The reference voltage is not stated.
      - moderate
      - The plan states the 0.7 V reference and the 13.3 mV share, and that the rest of VSS stayed under 1.9% in run top-signoff-5. That the strapping reaches the share is an expectation.
-     - Sign-off's IR check on the revised top with every row strapped, routed in run top-band-6 (layout and timing groups only): 0.80% on VDD and 0.84% on VSS, estimates with each SRAM at 1.8 mW. Open: the summed IR check over both levels, which reads a whole sign-off run of the top.
+     - Sign-off's IR check on the revised top with every row strapped, routed in runs top-band-6 and top-band-7 (layout and timing groups only): 0.80% on VDD and 0.84% on VSS in both, estimates with each SRAM at 1.8 mW. The summed check over both levels reads 0.978% on VDD and 1.000% on VSS on run top-band-7's report, under 3%.
    * - C14
      - The record-batch ports are underspecified. At 1.25 GHz ``batch_ready`` has about 180 ps after the se insertion and no insertion limit, the minimum delays are not given, and in shift mode ``scan_clk`` clocks these registers, so the ``se_clk`` pin is no reference.
      - moderate
@@ -174,7 +174,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - 52% leaves no room for the known congestion. A pin channel (8.64 x 33.6 um, about 290 um2) must hold two slices and the hold buffers on their 272 write pins, and no area is given. The die ceiling leaves 2,240 um2, about 6.6 um of band.
      - moderate
      - The plan estimates a slice at about 40 um2, so a pair takes under a third of the channel before its buffers, and states the ceiling's room. The target stands. The ready queue's density is set by a region or padding on the congestion map, and the rule of three floorplans applies.
-     - The slices are placed in the pin channels (``flow/wlp_top/bank_slices.tcl``, runs top-band-1 to top-band-6). Congestion by layer at global route, run top-band-6: 21 overflows, 20 of them at pair 0's channel (x 180 to 200 um). Its detailed route left 10,300 violations in bank 0's side of pair 0's channel and 2,052 in pair 1's channel. Open: the channels' density.
+     - The slices are placed in the pin channels (``flow/wlp_top/bank_slices.tcl``, runs top-band-1 to top-band-7). Congestion by layer at global route, run top-band-6: 21 overflows, 20 of them at pair 0's channel (x 180 to 200 um). Its detailed route left 10,300 violations in bank 0's side of pair 0's channel and 2,052 in pair 1's channel, where global placement had packed the slices to 60 to 77% of the channels' area in a few rows. Spread over the band's height (run top-band-7), the slices leave about 770 violations in pair 0's channel and under 50 in pair 1's after the detailed route. Open: those, and a wider channel, which made the global placer diverge (GPL-0305, run top-band-7).
    * - C17
      - Leaving shift mode is unspecified. When ``test_mode`` falls, the core logic can leave and re-enter reset from a random state, and the root clock mux can pass a glitch if ``test_mode`` changes while clocks run.
      - moderate
@@ -184,7 +184,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - The write loop and insertion budgets do not match the runs. The loop was given about 450 ps while the first pass used about 650 ps of logic, the budget names a 24:1 context mux while the build has 16 contexts, 520 ps of insertion plus 100 ps of ``wclk`` lateness exceeds 595 ps, and the mean arrival is not stated.
      - moderate
      - The plan restates the loop from runs top-place-1 and top-place-2 (862 ps available, 729 ps used, +132.6 ps, and -23.5 ps with the far banks), names the ``NODE_CONTEXTS``:1 mux, bounds ``wclk`` lateness by the insertion limit to about 70 ps with none scheduled, and takes the mean over the top's registers.
-     - Runs top-place-1 and top-place-2. The own clock-tree check (insertion to every sink through the partitions). Open: no placed timing of the sliced crossbar yet.
+     - Runs top-place-1 and top-place-2. The own clock-tree check (insertion to every sink through the partitions): on the revised top as routed, 523.8 ps of core_clk insertion and 84.6 ps of skew at SS, 66.1 ps at FF, passes (run top-band-7). Open: the sliced crossbar's write path misses setup as routed, -44.7 ps at SS from the context select to bank 1's SRAM pins (run top-band-7, sign-off's timing group, no routed ECO stage).
    * - C19
      - Three figures slip. About 1.6 mW a bank holds only for aligned beats. The FIFO's depth is argued from a round trip of six cycles. At 50% the partition's die would be larger than its 7,770 um2 ceiling, which is said to correspond to 50%.
      - minor

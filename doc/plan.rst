@@ -118,7 +118,7 @@ Floorplan
 
 The die is a rectangle near 1.6:1 (about 1.55:1 as sized below). Ports 0 to 3 sit on the north edge and ports 4 to 7 on the south edge, each facing its shader engine, with the south copies mirrored. Each partition has its batch pins on its outer edge and its beat and control pins on its inner edge, with the se domain on the outer side. The top's logic and the SRAMs sit in the central band between the two rows of partitions.
 
-The SRAMs keep the orientation of the standard-cell rows (R0, R180, MX or MY only). A macro turned by 90 degrees would have its transistor gates at right angles to every other cell's, which a FinFET process cannot build, and an abstract view would hide that from DRC. Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall with its pins on its west edge, so the band is at least 33.6 um tall plus the rows above and below the macros. The eight macros stand in the band as four facing pairs, the left one of each pair mirrored (MY) so that both face a shared pin channel of 8.64 um. The channel holds the crossbar slices of its two banks and their hold buffers. A slice is mostly its 64 bits of 8:1 lane mux, about 0.63 um2 a bit as four AO22 gates and an OR4, so about 40 um2 a bank and 80 um2 a pair, under a third of the channel's 290 um2 (8.64 x 33.6 um) before the select buffers and the hold buffers on the pair's 272 write pins. That is an estimate from cell areas until the sliced crossbar is synthesized and placed. The block is about 108 um wide and ends about 40 um from the east edge, where the launch and skid registers sit. The contexts lie west of the SRAMs, and the AXI registers and timeout unit at the west end.
+The SRAMs keep the orientation of the standard-cell rows (R0, R180, MX or MY only). A macro turned by 90 degrees would have its transistor gates at right angles to every other cell's, which a FinFET process cannot build, and an abstract view would hide that from DRC. Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall with its pins on its west edge, so the band is at least 33.6 um tall plus the rows above and below the macros. The eight macros stand in the band as four facing pairs, the left one of each pair mirrored (MY) so that both face a shared pin channel of 8.64 um. The channel holds the crossbar slices of its two banks and their hold buffers. A slice is mostly its 64 bits of 8:1 lane mux, about 0.63 um2 a bit as four AO22 gates and an OR4, so about 40 um2 a bank and 80 um2 a pair, under a third of the channel's 290 um2 (8.64 x 33.6 um) before the select buffers and the hold buffers on the pair's 272 write pins. That is an estimate from cell areas until the sliced crossbar is synthesized and placed. Placed, a pair's slices took 109.2 to 135.7 um2 (pair 0 the most), and with the repair and hold buffers about 180 um2 of cells stood in pair 0's channel, 55% of its placeable area between the halos before the placement padding (global route of run top-band-6). The slices are therefore spread over the band's whole height in the channel, the rows above and below the macros included, and not left where global placement puts them, which packed parts of the channels to 77% (runs top-band-6 and top-band-7). A wider channel (10.8 um) was tried and left: with the block 8.64 um further west, or with its west end kept and the launch end narrowed to 51.36 um, the global placer diverged both times (GPL-0305, run top-band-7). The block is about 108 um wide and ends about 40 um from the east edge, where the launch and skid registers sit. The contexts lie west of the SRAMs, and the AXI registers and timeout unit at the west end.
 
 Utilization is 52% at both levels. The partition's outline is set from its synthesized cell area with scan. The top's area is the die less the partition outlines: the band, the two port strips, the edge rows and the gaps between partitions, which are also the channels (at most 12 um wide). The band height is chosen so that the top's cells and SRAMs fill 52% of that area. With the top's cells of run top-signoff-5 this gives:
 
