@@ -227,9 +227,8 @@ foreach inst [$block getInsts] {
 # parasitics that the timer holds, at every corner.
 remove_fillers
 # The level's own settings for the global route stage, where it has any: on the top, its layer
-# reserve, and incremental routes that end with the congestion that the global router counts
+# reserve, and M6 over the partitions counted in full
 source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -326,7 +325,17 @@ dict for {name net} $drc_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# Route globally once the edits are made, with the level's own arguments, which gives the nets that
+# the route session routes their guides. An incremental route
+# of the same edits on the top (global_route -start_incremental before the repair, -end_incremental
+# here) was still in the global router's maze route after 20 minutes, twice, and was stopped; with
+# this route the stage had written its edited database five and a half minutes after it started
+# (run top-band-7).
+set route_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
+if {"-allow_congestion" ni $route_args} {
+  lappend route_args -allow_congestion
+}
+global_route {*}$route_args
 write_db $edited_odb
 
 # Route the changed nets, then route again together with every net that their new wiring meets in
