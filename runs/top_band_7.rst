@@ -92,6 +92,8 @@ The first start of the stage stopped at once: the top's route rule had run only 
 
 The second start (``make eco-top NUM_CORES=14``) read the router's database with its extracted parasitics: 91 pins over the slew limit at SS (worst 469.5 ps) and 53 at FF, setup -44.7 ps at SS and hold -10.2 ps at FF. The design repair inserted 210 buffers on 218 nets, the setup repair resized 290 instances and inserted 11 buffers and ended at +2.3 ps on those parasitics, and the hold repair brought the worst hold to +9.0 ps; 515 cells were new or resized, and the router's report named 2,032 signal nets. The incremental global route of those changes (``global_route -end_incremental``) was then still running on one thread, in the global router's maze route, after 20 minutes, and it was stopped. A third start with the partitions typed CORE for the incremental routes too, in case the router's grid had counted M6 over them at half, ran the same way for 15 minutes and was stopped; that change was not kept. In the global route stage the incremental route after 137 repair buffers took 6 s, so the cause is in how the stage's own session starts the incremental route on a detailed-routed database, and it is not yet found. The finish ran on the router's database as it stood (``5_3_fillcell.odb`` copied to ``5_route.odb``), without the ECO.
 
+A fourth start, with one global route after the edits in place of the incremental route (the stage's script since commit e65996e), ran beside the sign-off run on 8 threads: the same repairs, then the global route with no overflow, and the edited database was written 5.5 minutes after the start. Its route of 3,076 nets (the 2,032 in the router's violations and those of the 515 changed cells), with the other 33,321 nets held as routed, stood at 26,130 violations after its first pass and 13,963 after its second, against the 5,831 that it started from, and was stopped. The stage serves the last few violations of a route; it does not replace routing the ready queue's region again. On the partition the stage with this script gave the result of run port-eco-1 again (one buffer, setup +6.9 ps, hold +9.1 ps, no slew miss, 9.9 minutes).
+
 Finish, sign-off's layout and timing groups, own checks and views
 ------------------------------------------------------------------
 
@@ -116,5 +118,7 @@ The project's own checks on this layout (``make -k utilization-top channels-top 
 - clock slew: the SDCs set no clock-path slew limit, so the check reports the worst slew and judges nothing (203.1 ps at SS, 135.8 ps at FF, on the ready queue's entry clock leaves).
 
 The hand-off views of this layout and their check (``make -k views-check views-check-case VIEWS_THREADS=3``, with the top's ECO and finish stages marked as made, since this run has no ECO database): the LEF, Liberty, both netlists and the interface specification agree on all 3,023 ports, the supply pins and the obstructions (M1 to M7, nothing above). The Liberty's setup at the record-batch ports agrees with the layout's within 1.1 ps. At ``launch_ready`` the slow model gives -202.2 ps against -169.2 ps on the layout with its derates (33.0 ps apart, at most 5) and -203.2 ps without them: the model leaves out the derates, as on run top-signoff-5's layout (33.8 ps). On the bad abstract (``axi_rvalid`` removed, ``launch_ready`` made an output) the check failed with both faults named, as it must.
+
+Flat timing across both levels (``make flat-timing`` with this run's sign-off folder and a copy of run port-eco-1's partition folder) fails in every mode and corner: func setup -44.7 ps at SS (371 endpoints, 4.91 ns in all; the top's write path to the SRAMs, and the record-batch inputs at -11.9 to -12.1 ps), func hold -10.2 ps at FF (21 endpoints), shift hold -0.4 ps at SS (1) and -9.6 ps at FF (22).
 
 The summed IR check over both levels (``checks/ir_drop.py`` on the partition's report of run port-eco-1 and this run's) passes: 0.978% on VDD and 1.000% on VSS, under 3%.

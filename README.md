@@ -48,7 +48,7 @@ Before these, commit 1027c7e let the skid register follow the read data while em
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its constraint and floorplan checks, early sign-off of both levels, and the four-state reset simulation |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each (`build/signoff/wlp_port`, `build/signoff/wlp_top`) and then the project's own checks, and writes the verdicts to `build/signoff/verdicts.txt` |
-| `make place-port`, `make eco-port`, `make final-port` | the partition through placement, through the routed ECO stage (`flow/common/eco.tcl`, which repairs slew, capacitance and hold on the extracted layout and routes only the nets it touches), or to routed GDS with that stage |
+| `make place-port`, `make eco-port`, `make final-port` | the partition through placement, through the routed ECO stage (`flow/common/eco.tcl`, which repairs slew, capacitance, setup and hold on the extracted layout and routes again only the nets that it touches and those in the detailed router's remaining violations, holding every other net's wiring), or to routed GDS with that stage |
 | `make views-port-final` | the routed partition's LEF and Liberty, one corner per session |
 | `make place-top-final`, `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make final-top` | the top on the routed partition's views, stage by stage, each from the saved database of the stage before; `make cts-top` ends with the shift-mode step, which sets the `scan_clk` schedule and repairs hold in shift mode (`doc/clock_schedule.rst`, Shift mode), and `make eco-top` is the routed ECO stage on the top's detailed route |
 | `make checks-port`, `make checks-top`, `make flat-timing`, `make checks-cases`, `make flat-timing-case` | the project's own target checks and flat timing across the hierarchy, and their runs on bad inputs |
@@ -71,6 +71,8 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 - The partition is signed off at its new outline (84.672 x 88.560 um, 52.5% routed): SIGNOFF PASS with 28 checks passed, and every own check passes (run port-eco-1, commit be121f2). The routed ECO stage (`flow/common/eco.tcl`, run by `make final-port`) buffered the one 74-load net that had been 2 ps over the slew limit at SS and 22 ps at FF, and routed only the two nets it touched and one neighbour, holding every other net's wiring as it stood. An earlier ECO that let the router start again had re-routed the whole partition with 278,944 violations (run top-signoff-6).
 
+- On the revised top as routed (run top-band-7), the own clock-tree check (core_clk skew 84.6 ps at SS and 66.1 ps at FF across both levels, insertion 523.8 ps at SS), the summed IR check (0.978% VDD, 1.000% VSS) and the views check's run on a bad abstract pass, and their pending rows are removed. They are figures of a route with 5,831 router violations, and `make signoff` judges them again.
+
 ## Open items
 
 Each item has its row in `signoff/pending`.
@@ -79,9 +81,9 @@ Each item has its row in `signoff/pending`.
 - On the revised top the slot pool is packed after global placement west of the ready queue's region (`flow/wlp_top/slot_pool.tcl`), and its next-slot loop misses by 95.0 ps at placement with ideal clocks, against 383.0 ps when global placement had spread its registers from x = 0 to 207 um (runs top-band-2, top-band-5). The launch registers are clocked 31.6 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`), because `launch_ready`'s input delay counts from a late arrival while they capture on an early one. The tree's repair then meets setup on estimated parasitics, against -165.8 ps before, but puts in 530 hold buffers, many of them at the launch registers' scan inputs (run top-band-5). On the routed top of run top-band-7, 270 endpoints miss setup at SS, and the five worst in sign-off's report all run from the context select to bank 1's SRAM pins (-44.7 ps).
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` on the revised top as routed (run top-band-7; 33.8 ps on run top-signoff-5's layout): `write_timing_model` leaves out the 5% derates, so the slow model's setup there is 33.0 ps off the layout's; without the derates the two agree within 1.0 ps, and the record-batch ports agree within 1.1 ps. The partition views that the top is signed off with have the same gap.
-- Flat timing on run top-signoff-5's layout, with the script now counting the batch ports from the se_clk pin and the means over the top's own registers: the batch inputs miss setup by 12.3 ps at SS (117 endpoints) and `batch4_ready` to `batch7_ready` by 3.0 to 7.2 ps; shift hold misses by 14.4 ps at SS and 12.8 ps at FF at ports (run top-signoff-5, checks at commit 769a482). The partition views leave out about 38 ps of derate on the batch inputs' delay chains.
+- Flat timing on the revised top as routed (run top-band-7): func setup -44.7 ps at SS (371 endpoints; the top's write path to the SRAMs, and the record-batch inputs at -11.9 to -12.1 ps), func hold -10.2 ps at FF, shift hold -0.4 ps at SS and -9.6 ps at FF. On run top-signoff-5's layout the batch inputs missed by 12.3 ps. The partition views leave out about 38 ps of derate on the batch inputs' delay chains.
 - The revised top's sign-off figures come from a run of sign-off's layout and timing groups only, on the route with 5,831 router violations and without the routed ECO stage (run top-band-7): IR passes (0.80% VDD, 0.84% VSS, estimates); setup -44.7 ps at SS through pair 0's channel, hold -10.2 ps at FF, 91 pins over the slew limit at SS, routing 4 of 41 items. DRC and LVS figures are still those of run top-signoff-5 on the previous floorplan, since the decks were not run on the revised top.
-- The routed ECO stage does not complete on the top (run top-band-7): after its repairs (210 buffers, 290 resizes, hold to +9.0 ps and setup to +2.3 ps on the extracted layout), the incremental global route of its changes ran on past 20 minutes in the global router's maze route, twice, and was stopped, where the global route stage's incremental route after 137 buffers takes 6 s. Until that is found, `make eco-top` and so `make signoff` do not reach the top's finish.
+- The routed ECO stage does not repair the top's route as it stands (run top-band-7). After its repairs (210 buffers, 290 resizes, hold to +9.0 ps and setup to +2.3 ps on the extracted layout) its incremental global route did not end within 20 minutes, twice; with one global route in its place the stage reaches its detailed route in 5.5 minutes, but routing the 3,076 nets of the router's 5,831 violations and of the changed cells, with every other net held, stood at 13,963 violations after two passes and was stopped. The stage is meant for the last few violations, and `make signoff` runs it; on the partition it gives the result of run port-eco-1 again.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,899 synthesized cells at 16 (run top-signoff-6), against about 19,000 planned. Both levels place 185,850 cells against about 203,000. Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them.
 - No single `make signoff` from an empty build folder has run at the current commit.
