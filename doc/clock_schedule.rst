@@ -149,6 +149,8 @@ Setup WNS at SS after repair                             -19.7 ps      -33.3 ps
 
 The setup loss comes from the launch registers, which the stock tree clocked late and the trunk clocks at the mean.
 
+On the revised top as routed in run top-band-7 (the own clock-tree check on the flow's extraction of the routed layout, with 5,831 router violations left), the trunk gives 84.6 ps of ``core_clk`` skew at SS and 66.1 ps at FF across both levels, and 523.8 ps of insertion at SS from the port to the latest sink through the partitions; ``cfg_clk`` skew is 6.4 ps and se skew 18.1 ps. In that run the ready queue's entry gates and their leaf buffers are spread over the band's height after the tree (``flow/wlp_top/queue_clock.tcl``), and sign-off's clock check reads 136.95 ps of slew at TT at the worst entry register's clock pin, 778 of 6,787 pins over 60 ps, against 111.15 ps and 642 pins with the leaves at the queue's centre (run top-band-6).
+
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 
 Shift mode
