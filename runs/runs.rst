@@ -325,3 +325,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 5,831
      - -
      - ``top_band_7.rst``
+   * - port-eco-2
+     - wlp_port
+     - e65996e
+     - the changed routed ECO stage on run port-eco-1's route, GDS, whole sign-off run, SIGNOFF PASS
+     - +6.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,711.1
+     - ``port_eco_2.rst``
