@@ -83,7 +83,7 @@ Pair 0's channel went from about 11,700 violations to about 770, and pair 1's fr
     Short on M3: 385
     Metal Spacing on M3: 316
 
-In the ready queue's tiles (x 110 to 150 um, y 95 to 130 um) the nets named in the violations are mostly the buffers that the placement's repair put on the one-hot read selects and the scan enable (fanouts of 8 to 57 across the queue), the read and write logic's own nets, 714 mentions of the entry clocks' leaf nets and 263 of the write selects. Each entry's registers stand across the whole queue, so each of these nets spans the region: the queue's wiring, not its cell density alone (49 to 69% after the tree), is what the router cannot fit in the band's height.
+In the ready queue's tiles (x 110 to 150 um, y 95 to 130 um) the nets named in the violations are mostly the buffers that the placement's repair put on the one-hot read selects and the scan enable (fanouts of 8 to 57 across the queue), the read and write logic's own nets, 714 mentions of the entry clocks' leaf nets and 263 of the write selects. Each entry's registers stand across the whole queue, so each of these nets spans the region: the queue's wiring, not its cell density alone (49 to 69% after the tree), is what the router cannot fit in the band's height. The half-perimeter of the nets with two or more pins in the queue's region (x 96 to 175 um, read from ``5_3_fillcell.odb`` by an OpenROAD script) bears this out: the entry clock leaves' nets are 381 nets of 30 um or more (22,364 um in all), the write selects 106 (5,034 um), the repair buffers' nets, most of them on the one-hot read selects and the scan enable, 421 (28,689 um), and the scan chain's hops 120 (4,569 um), against 5,634 logic nets under 30 um (40,406 um) and 207 logic nets of 30 um or more (9,853 um). An entry's clock leaves, write select, read select and scan hops would be local if each entry's 33 registers stood together; the 33 read-OR trees and the push bus would then span the queue instead.
 
 Routed ECO stage (not completed)
 --------------------------------
