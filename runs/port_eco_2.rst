@@ -1,7 +1,7 @@
 The partition's routed ECO and sign-off again, with the changed ECO script
 ==========================================================================
 
-The routed ECO stage (``flow/common/eco.tcl``) changed in this stop: it also repairs setup where the extracted layout misses it, routes again the signal nets that the detailed router's report names, and routes globally once after its edits in place of an incremental route (commits fa53d05 and e65996e). This run takes the partition's router result of run port-eco-1 through the changed stage, the finish and a whole sign-off run, at commit e65996e (``make eco-port NUM_CORES=3``, ``make final-port NUM_CORES=3``, ``make signoff-port PORT_SIGNOFF_THREADS=4``).
+The routed ECO stage (``flow/common/eco.tcl``) changed after run port-eco-1: it also repairs setup where the extracted layout misses it, routes again the signal nets that the detailed router's report names, and routes globally once after its edits in place of an incremental route (commits fa53d05 and e65996e). This run takes the partition's router result of run port-eco-1 through the changed stage, the finish and a whole sign-off run, at commit e65996e (``make eco-port NUM_CORES=3``, ``make final-port NUM_CORES=3``, ``make signoff-port PORT_SIGNOFF_THREADS=4``).
 
 The stage found the same slew misses, no setup or hold miss and no router violation (the report is empty), and buffered the same net::
 
