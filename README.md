@@ -2,7 +2,7 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2), and again with the same figures after the ECO stage's script changed (run port-eco-2, commit e65996e). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with no overflow after the tree, now that the global router counts M6 over the partitions in full and the bank slices and the ready queue's entry clock cells are spread over the band's height (run top-band-7; 718 overflows before run top-band-6). Its detailed route leaves 5,831 violations after six passes (18,702 in run top-band-6), most of them in the ready queue's region, and the routed ECO stage that should repair them did not complete; sign-off's layout and timing groups alone were run on it: IR passes, setup -44.7 ps at SS, and the own clock-tree check passes (core_clk skew 84.6 ps at SS, insertion 523.8 ps). The last top that went through a whole sign-off run is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL. Every miss is listed in `signoff/pending` and under Open items.
+**The top is not signed off, and release 1.0 has not been made.** The partition `wlp_port` is signed off: SIGNOFF PASS with 28 checks passed, setup +6.9 ps at SS and hold +9.1 ps, after a routed ECO stage buffered its one net over the slew limit (run port-eco-1, commit be121f2), and again with the same figures after the ECO stage's script changed (run port-eco-2, commit e65996e). The partition and the top were revised for closure (crossbar slices at the banks, a registered ready-queue read, a band sized from the top's area, a core_clk trunk, record-batch ports timed at the se_clk pin, a power grid strapped on every row). On the revised top the slot pool is now packed after global placement and the launch registers are clocked 31.6 ps after the mean, so that setup after the tree's repair is met on estimated parasitics, against -165.8 ps before (run top-band-5). The revised top routes globally with no overflow after the tree, now that the global router counts M6 over the partitions in full and the bank slices and the ready queue's entry clock cells are spread over the band's height (run top-band-7; 718 overflows before run top-band-6). Its detailed route leaves 5,831 violations after six passes (18,702 in run top-band-6), most of them in the ready queue's region, and the routed ECO stage, which is meant for the last few violations, did not bring them down (its route of their 3,076 nets stood at 13,963 after two passes and was stopped); sign-off's layout and timing groups alone were run on it: IR passes, setup -44.7 ps at SS, and the own clock-tree check passes (core_clk skew 84.6 ps at SS, insertion 523.8 ps). The last top that went through a whole sign-off run is that of run top-signoff-5 (commit cce4f43), on the previous floorplan and RTL. Every miss is listed in `signoff/pending` and under Open items.
 
 ![The revised top as routed in run top-band-7, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/top_band_7_layers.png)
 
