@@ -20,6 +20,12 @@ views = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 # The top's flow, with the views of the routed partition
 top_flow = $(call flow,wlp_top) PORT_VIEWS=$(PORT_FINAL_VIEWS)
 
+# The detailed route, the routed ECO and the finish of the top run on more threads than the stages
+# before them, which keep the flow's count (NUM_CORES): the detailed route took 1 hour 11 minutes
+# on 14 threads (run top-band-7). Each stage repeats its result only at the same count.
+ROUTE_CORES ?= 14
+top_route_flow = $(top_flow) NUM_CORES=$(ROUTE_CORES)
+
 .PHONY: views-port netlist-top synth-top place-top-final cts-top grt-top route-top eco-top final-top
 .PHONY: timing-top early-top clean-top
 
@@ -63,20 +69,20 @@ $(TOP_RESULTS)/5_1_grt.odb: | $(TOP_RESULTS)/4_cts.odb
 
 # The routed ECO reads the constraints as 5_route.sdc, which the flow copies from the global route's
 $(TOP_RESULTS)/5_3_fillcell.odb: | $(TOP_RESULTS)/5_1_grt.odb
-	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(top_route_flow) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The routed ECO, as for the partition: it reads the router's result and never writes it, and the
 # finish stage reads 5_route.odb, a copy of the ECO's database
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content,flow/common/eco.tcl)
-	$(call step,wlp_top,common/eco.tcl,5_4_eco) PORT_VIEWS=$(PORT_FINAL_VIEWS)
+	$(call step,wlp_top,common/eco.tcl,5_4_eco) PORT_VIEWS=$(PORT_FINAL_VIEWS) NUM_CORES=$(ROUTE_CORES)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco.odb
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
-	$(top_flow) do-5_route.sdc
+	$(top_route_flow) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: | $(TOP_RESULTS)/5_route.odb
-	$(top_flow) do-finish
-	$(top_flow) do-gds
+	$(top_route_flow) do-finish
+	$(top_route_flow) do-gds
 
 place-top-final: | $(TOP_RESULTS)/3_place.odb
 cts-top: | $(TOP_RESULTS)/4_cts.odb
@@ -84,7 +90,7 @@ grt-top: | $(TOP_RESULTS)/5_1_grt.odb
 route-top: | $(TOP_RESULTS)/5_3_fillcell.odb
 eco-top: $(TOP_RESULTS)/5_4_eco.odb
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
-	$(top_flow) do-5_route.sdc
+	$(top_route_flow) do-5_route.sdc
 final-top: | $(TOP_RESULTS)/6_final.odb
 
 # Placed timing at the slow corner, SRAM pin access and macro supply pins
