@@ -336,3 +336,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 3,711.1
      - ``port_eco_2.rst``
+   * - top-eco-1
+     - wlp_top
+     - eba4d2f
+     - routed ECO stage on run top-band-7's route with a limit of 500 router violations: repairs, one route of the changed cells' 1,186 nets, 7,083 in the router's check against 6,392; a second round stopped
+     - -
+     - -
+     - -
+     - -
+     - 7,083
+     - -
+     - ``top_eco_1.rst``
+   * - top-queue-1
+     - wlp_top
+     - (trial script)
+     - ready queue's registers rearranged on run top-band-7's global placement, as an array and by tiles, judged by half-perimeter: not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_queue_1.rst``
