@@ -349,7 +349,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - ``top_eco_1.rst``
    * - top-queue-1
      - wlp_top
-     - (trial script)
+     - 02e57fe
      - ready queue's registers rearranged on run top-band-7's global placement, as an array and by tiles, judged by half-perimeter: not taken
      - -
      - -
