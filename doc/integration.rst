@@ -3,7 +3,7 @@ Donousa-WLP integration
 
 ``wlp_top`` is delivered as one hard macro. It holds the eight port partitions ``u_port0`` to ``u_port7`` (``wlp_port``, hardened once), the launch logic, the AXI4-Lite registers and the eight launch-buffer SRAMs. You place it between the shader engines, the wave dispatcher and the register interconnect, feed its clocks and supplies from the chip, and time it with its own views. Its ports and their behaviour are specified in the interface specification, its clocks in the clock schedule.
 
-The block is not signed off yet, and its floorplan is being revised: the band between the partition rows is being resized and the outline must come under 76,700 um2. Every figure on this page is measured on run top-signoff-5, the last full build, and will move with the revision. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The block is not signed off: its top level is routed with violations left and misses setup, hold and slew (the README's open items). Every figure on this page is measured on the revised floorplan as routed in run top-band-7, unless it names another run, and moves with the closure. Figures that rest on the SRAM's typical-only view are marked as estimates. The outline, the pins and the supply straps below are the floorplan's and do not move with the closure.
 
 Outline and orientation
 -----------------------
@@ -13,18 +13,17 @@ The block is built for orientation R0, with ports 0 to 3 on the north edge. It m
 All outline figures are in this one table. Coordinates are from the block's lower left corner, in um.
 
 =================================== ==========================================================================
-Figure (run top-signoff-5)          Value
+Figure (run top-band-7)             Value
 =================================== ==========================================================================
-Die                                 333.072 x 235.170 um, 78,329 um2, aspect 1.416:1
-Core rows                           y 0.270 to 234.900
-Partition outline                   82.944 x 86.940 um, placed every 83.376 um from x 0 (gap 0.432 um)
-North partitions (ports 0 to 3)     R0, y 146.880 to 233.820
-South partitions (ports 4 to 7)     MX, y 1.350 to 88.290
-Band with the top's logic           y 88.290 to 146.880 (58.590 um)
-SRAM block (eight macros)           x 188.406 to 293.156, y 100.800 to 134.400
+Die                                 339.984 x 223.290 um, 75,915 um2, aspect 1.523:1
+Core rows                           y 0.270 to 223.020
+Partition outline                   84.672 x 88.560 um, placed every 85.104 um from x 0 (gap 0.432 um)
+North partitions (ports 0 to 3)     R0, y 133.380 to 221.940
+South partitions (ports 4 to 7)     MX, y 1.350 to 89.910
+Band with the top's logic           y 89.910 to 133.380 (43.470 um)
+SRAM block (eight macros)           x 175.284 to 280.034, y 94.848 to 128.448, four facing pairs
+Launch region                       x 280.574 to 337.284, the band's height
 =================================== ==========================================================================
-
-The revised outline, placed but not yet routed, is 339.984 x 223.290 um (75,915 um2, 1.523:1), with partitions of 84.672 x 88.560 um and a band of 43.470 um (run top-band-2).
 
 Neighbours and pins
 -------------------
@@ -51,7 +50,7 @@ Each edge faces one neighbour:
      - AXI4-Lite interconnect, clock and reset generator, test controller
      - AXI4-Lite port, ``core_clk``, ``cfg_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en`` and the other scan bits
 
-Pin positions are pin centres. The record-batch pins are 0.24 um apart on most of their span, the launch pins 0.096 um.
+Pin positions are pin centres, read from the views' pin table by ``scripts/integration_figures.py``.
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +62,9 @@ Pin positions are pin centres. The record-batch pins are 0.24 um apart on most o
      - Span (um)
      - Order along the edge
    * - Record-batch port ``i``, 0 to 3
-     - north, y 235.074
+     - north, y 223.194
      - M5
-     - x 1.116 to 81.804, plus 83.376 i
+     - x 1.116 to 83.532, plus 85.104 i
      - west to east: ``batchI_index[0:127]``, ``batchI_lane_mask``, ``batchI_valid``, ``batchI_ready``, ``se_rst_n[i]``, ``se_clk[i]``, ``batchI_node_id``, ``batchI_index[128:255]``
    * - Record-batch port ``i``, 4 to 7
      - south, y 0.096
@@ -73,32 +72,32 @@ Pin positions are pin centres. The record-batch pins are 0.24 um apart on most o
      - as port ``i - 4``
      - as port ``i - 4``
    * - Launch port
-     - east, x 332.976
-     - M4
-     - y 90.636 to 144.492
-     - south to north: ``launch_index[0:255]``, ``launch_valid``, ``launch_ready``, ``launch_count``, ``launch_node_id``, ``launch_index[256:511]``
+     - east, x 339.888 (M4) and 339.856 (M6)
+     - M4, M6
+     - y 83.024 to 140.432
+     - south to north: ``launch_index[0:255]``, ``launch_valid``, ``launch_ready``, ``launch_count``, ``launch_node_id``, ``launch_index[256:511]``; the 89 pins beside the partitions' outlines (below y 89.910 and above y 133.380) are on M6, the 443 in the band on M4
    * - AXI4-Lite, clocks and control
      - west, x 0.096
      - M4
-     - y 95.820 to 138.540
-     - south to north: write address, write data and strobes, write response (to y 116.844), then ``core_rst_n``, ``cfg_rst_n``, ``core_clk``, ``cfg_clk``, ``scan_clk``, ``test_mode`` and ``scan_en`` (y 117.228 to 119.436), then read address, read data and response
+     - y 95.628 to 127.116
+     - south to north: write address, write data and strobes, write response (to y 111.372), then ``core_rst_n``, ``cfg_rst_n``, ``core_clk``, ``cfg_clk``, ``scan_clk``, ``test_mode`` and ``scan_en`` (y 111.660 to 113.388), then read address, read data and response
    * - Scan chains
      - west and east
-     - M4
-     - y 88.8 to 146.3
-     - ``scan_in`` and ``scan_out`` of ports 0, 1, 4 and 5 (bits 0 to 7 and 16 to 23) and of chains 32, 33 and 36 on the west edge, those of ports 2, 3, 6 and 7 and of chains 34 and 35 on the east edge
+     - west M4, east M6
+     - west y 90.540 to 132.780, east y 79.952 to 143.504
+     - ``scan_in`` and ``scan_out`` of ports 0, 1, 4 and 5 (bits 0 to 7 and 16 to 23) and of chains 32, 33 and 36 on the west edge, those of ports 2, 3, 6 and 7 (bits 8 to 15 and 24 to 31) and of chains 34 and 35 on the east edge
 
 Routing layers
 --------------
 
-The block routes on M1 to M7: the partitions up to M5 inside their outlines, the top up to M7. The abstract blocks M1 to M7 over the whole outline, apart from the pins, so you can route across the block on M8 (horizontal) and M9 (vertical) only. The signal pins sit on M4 on the east and west edges and on M5 on the north and south edges, so reach them on those layers from outside the outline.
+The block routes on M1 to M7: the partitions up to M5 inside their outlines, the top up to M7, with M6 across the partitions. The abstract blocks M1 to M7 over the whole outline, apart from the pins, so you can route across the block on M8 (horizontal) and M9 (vertical) only. The signal pins sit on M4 and M6 on the east edge, M4 on the west edge and M5 on the north and south edges, so reach them on those layers from outside the outline.
 
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Each is a pin of 31 straps on M7, 0.544 um wide, running the full height of the block at a pitch of 10.8 um, the ``VDD`` straps from x 2.400 and the ``VSS`` straps from x 1.728. Connect the chip's M8 grid to every strap with V7 vias along its length. The abstract also gives the ends of the block's M1 and M2 rails and M6 straps at the outline as pin shapes. The figures below assume that the supply comes in on the M7 straps.
+The block has one supply pair, ``VDD`` and ``VSS``. Each is a pin of 32 straps on M7, 0.544 um wide, running the full height of the block at a pitch of 10.8 um, the ``VDD`` straps from x 2.400 and the ``VSS`` straps from x 1.728. Connect the chip's M8 grid to every strap with V7 vias along its length. The abstract also gives the ends of the block's M1 and M2 rails and M6 straps at the outline as pin shapes. The figures below assume that the supply comes in on the M7 straps.
 
-The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside each partition and 1.9% in the top. Both levels are analysed with every M7 strap of the pin held at the rail along its whole length, and with each SRAM drawing 1.8 mW. Any drop in the chip's grid above the straps comes on top of these figures. On run top-signoff-5 the partition drops 0.19%. The top drops 3.13% on ``VSS`` (21.9 mV), in the bottom row along the south edge east of x 200 um, and less than 1.9% elsewhere on both rails, so the two levels together reach 3.31% and miss the limit. All of these are estimates.
+The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside each partition and 1.9% in the top. Both levels are analysed with every M7 strap of the pin held at the rail along its whole length, and with each SRAM drawing 1.8 mW. Any drop in the chip's grid above the straps comes on top of these figures. The partition drops 0.18% on ``VDD`` and 0.16% on ``VSS`` (run port-eco-1), and the top 0.80% and 0.84%, with every row strapped (run top-band-7); the project's own check sums the two levels to 0.978% and 1.000% of the 3%. All of these are estimates.
 
 Clocks
 ------
@@ -110,22 +109,22 @@ Every clock enters at a pin, and all timing inside is done with propagated clock
    :widths: 10 45 45
 
    * - Clock
-     - Inside the block (run top-signoff-5, SS and in parentheses FF)
+     - Inside the block (run top-band-7, SS and in parentheses FF)
      - What the chip's tree must do
    * - ``core_clk``
-     - Register mean arrival 511.4 ps (293.8 ps) after the tree. Clock-tree paths in the model 270.6 to 586.1 ps (165.0 to 348.3 ps). Latest sink through the partitions 594.0 ps.
+     - Register mean arrival 389.1 ps (230.9 ps) after the tree (estimated parasitics, run top-band-7's tree stage). Clock-tree paths in the model 387.8 to 518.8 ps (231.8 to 328.8 ps). Latest sink through the partitions 523.8 ps.
      - Treat the pin as a macro sink whose insertion is the register mean, so that the block's registers share the edge of the chip's own registers, the dispatcher's among them. The launch port's budgets count from that mean.
    * - ``cfg_clk``
-     - Register mean 513.8 ps after the tree, balanced to ``core_clk`` at the cfg root. Clock-tree paths 500.0 to 621.1 ps (263.5 to 290.3 ps).
+     - Register mean 387.2 ps after the tree, balanced to ``core_clk`` at the cfg root. Clock-tree paths 370.4 to 463.2 ps (196.0 to 217.8 ps).
      - Deliver ``cfg_clk`` edge-aligned with ``core_clk`` at the two pins. The two are timed together without synchronizers and with no skew between the pins, so any skew that your tree leaves between them comes out of the paths between the two domains.
    * - ``se_clk[i]``
-     - No buffer in the top (0.03 ps to the partition pin). Inside the partition 211.4 to 276.5 ps (117.6 to 148.4 ps).
+     - No buffer in the top (0.0 ps to the partition pin in the model). Inside the partition 215.1 to 269.0 ps (120.7 to 143.1 ps), from the partition's own models.
      - Send ``se_clk[i]`` with the batches of shader engine ``i``, on the same route as the ``batchI`` bits. The port is timed against the clock at the pin, so do not balance ``se_clk[i]`` against the block's insertion. Skew between the clock and its data at the pins counts against the 45% budgets.
    * - ``scan_clk``
-     - Clock-tree paths 469.3 to 854.7 ps (229.0 to 472.7 ps).
+     - Clock-tree paths 303.5 to 623.5 ps (169.2 to 336.2 ps).
      - Shift mode only, up to 100 MHz. The tester drives and samples every port on it.
 
-The clock-tree paths are those that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``). They end at the top's own registers and at the partitions' clock pins, so a register inside a partition adds the partition's own insertion (``core_clk`` 128.4 to 162.7 ps at SS). The register means are from the clock schedule. The ``core_clk`` tree has 107.4 ps of skew at SS and 79.6 ps at FF across both levels on run top-signoff-5, against a limit of 100 ps.
+The clock-tree paths are those that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``). They end at the top's own registers and at the partitions' clock pins, so a register inside a partition adds the partition's own insertion (``core_clk`` 126.1 to 159.8 ps at SS). The register means are from the clock schedule. The ``core_clk`` tree has 84.6 ps of skew at SS and 66.1 ps at FF across both levels as routed in run top-band-7 (the project's own clock-tree check), against a limit of 100 ps.
 
 Port budgets
 ------------
@@ -161,7 +160,7 @@ Each budget is the share of the period that is left outside the block. In the fu
      - held at 0
      - held at 1
 
-What the slow and fast models give at the pins, against the clock at its pin (run top-signoff-5, clock to output at 2 fF):
+What the slow and fast models give at the pins, against the clock at its pin (run top-band-7's views, clock to output at 2 fF, read by ``scripts/integration_figures.py``):
 
 .. list-table::
    :header-rows: 1
@@ -174,38 +173,38 @@ What the slow and fast models give at the pins, against the clock at its pin (ru
      - Clock to output, SS / FF (ps)
    * - ``launch_ready``
      - ``core_clk``
-     - -234.4 / -129.7
-     - 389.8 / 241.9
+     - -202.2 / -118.2
+     - 336.2 / 223.1
      - 
    * - ``launch_*`` outputs
      - ``core_clk``
      - 
      - 
-     - 589.4 to 682.2 / 345.9 to 395.1
+     - 576.3 to 680.5 / 356.9 to 405.3
    * - ``batchI_*`` inputs
      - ``se_clk[i]``
-     - 252.2 to 383.1 / 86.0 to 146.4
-     - -113.5 / -37.5
+     - 187.5 to 383.3 / 77.5 to 148.3
+     - up to -144.2 / -57.9
      - 
    * - ``batchI_ready``
      - ``se_clk[i]``
      - 
      - 
-     - 381.8 / 210.0
+     - 359.6 to 360.2 / 199.6 to 200.6
    * - ``axi_*`` inputs
      - ``cfg_clk``
-     - up to -62.8 / -41.5
-     - 401.9 / 219.7
+     - up to 47.9 / 15.3
+     - up to 267.2 / 151.1
      - 
    * - ``axi_*`` outputs
      - ``cfg_clk``
      - 
      - 
-     - 700.7 to 730.1 / 363.0 to 377.3
+     - 498.3 to 641.8 / 261.2 to 329.0
 
-The negative setup and the large hold at the ``core_clk`` and ``cfg_clk`` ports are the clocks' insertion: data is checked at the registers, about 500 ps after the edge at the pin. A chip tree that delivers the pin early by the register mean turns them back into ordinary figures. The record-batch inputs carry the partition's own hold delay, which is why their hold is negative.
+The negative setup and the large hold at the ``core_clk`` and ``cfg_clk`` ports are the clocks' insertion: data is checked at the registers, about 390 ps after the edge at the pin. A chip tree that delivers the pin early by the register mean turns them back into ordinary figures. The record-batch inputs carry the partition's own hold delay, which is why their hold is negative.
 
-The models carry no on-chip variation, because ``write_timing_model`` leaves out the 5% derates that the block is signed off with. On run top-signoff-5 ``make views-check`` finds the slow model's setup at ``launch_ready`` 33.8 ps below the block's own timing of that port with its derates, and within 1.0 ps of it without them. At the record-batch ports the two agree within 1.1 ps, since the top's share of those paths is short and the partitions' own models carry no derates either. Until the models carry the derates, add 34 ps to the setup that the slow model gives at ``launch_ready``. The hold figures of the fast model lack the derates in the same way, and no check measures them yet.
+The models carry no on-chip variation, because ``write_timing_model`` leaves out the 5% derates that the block is signed off with. On run top-band-7 ``make views-check`` finds the slow model's setup at ``launch_ready`` (-202.2 ps) 33.0 ps below the block's own timing of that port with its derates (-169.2 ps), and within 1.0 ps of it without them. At the record-batch ports the two agree within 1.1 ps, since the top's share of those paths is short and the partitions' own models carry no derates either. Until the models carry the derates, add 33 ps to the setup that the slow model gives at ``launch_ready``. The hold figures of the fast model lack the derates in the same way, and no check measures them yet.
 
 Resets
 ------
@@ -225,7 +224,7 @@ Each reset may later be asserted alone, and the interface specification sets no 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in 37 chains of 49,467 flip-flops in all (run top-signoff-5). Each chain stays in one clock domain and has its own ``scan_in`` and ``scan_out`` bit. Bits ``4i`` and ``4i+1`` are the ``se_clk`` chains of port ``i``, bits ``4i+2`` and ``4i+3`` its ``core_clk`` chains, bits 32 to 35 the top's ``core_clk`` chains and bit 36 its ``cfg_clk`` chain. The scan flip-flops have an inverting output, so a chain may invert.
+Every flip-flop is a scan flip-flop, in 37 chains of 49,595 flip-flops in all: 6,787 in the top (run top-band-7) and 5,351 in each partition (run port-eco-1). Each chain stays in one clock domain and has its own ``scan_in`` and ``scan_out`` bit. Bits ``4i`` and ``4i+1`` are the ``se_clk`` chains of port ``i``, bits ``4i+2`` and ``4i+3`` its ``core_clk`` chains, bits 32 to 35 the top's ``core_clk`` chains and bit 36 its ``cfg_clk`` chain. The scan flip-flops have an inverting output, so a chain may invert.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz with the functional clocks held low. ``test_mode`` selects ``scan_clk`` at every clock root, bypasses the reset synchronizers and holds the SRAM enables low. In the functional mode both must be held at 0.
 
