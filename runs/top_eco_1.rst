@@ -16,4 +16,6 @@ The repairs were those of run top-band-7 (the parasitics extracted from the rout
 
 The route of the 1,186 nets (six passes, about 8 minutes) went 8,812, 2,966, 2,350 and on to 916 and 747 by the router's own count. The router's check of the whole top (``drt::check_drc``) then counted 7,083 violations, 1,702 of them on the routed nets, against 6,392 on the router's database before the stage (the same check, run on ``5_3_fillcell.odb`` by an OpenROAD script). Its second round, with the 1,012 other nets that those violations met, routed 2,198 nets and stood at 23,899, 12,728 and 11,783 after its first three passes; it was stopped, and the stage's extraction and report after the route were not reached.
 
-Outcome: the stage now routes once when the router's report is over the limit (``ECO_DRC_LIMIT``, default 500), writes its result and warns (FLW 952) of the violations left on the routed nets, which sign-off's routing check counts with the rest (commit eba4d2f). On a route over the limit the stage trades about 690 more violations in the router's check for its slew, setup and hold repairs. On a route under the limit, as on the partition, it is unchanged. The top's detailed route, ECO stage and finish now run on ``ROUTE_CORES`` threads (14) within ``make``, as the run records did.
+Outcome: the stage routed once when the router's report is over the limit (``ECO_DRC_LIMIT``, default 500), wrote its result and warned (FLW 952) of the violations left on the routed nets, which sign-off's routing check counts with the rest (commit eba4d2f). On a route under the limit, as on the partition, it is unchanged. The top's detailed route, ECO stage and finish now run on ``ROUTE_CORES`` threads (14) within ``make``, as the run records did.
+
+In the release run (``make signoff`` at commit eba4d2f) that rule took the top's setup at SS from -58.6 ps as routed to -185.5 ps, and its worst slew from 393.7 to 634.9 ps, although the hold repair held (-15.0 ps to +6.3 ps): routed among the held wiring of 35,214 nets, the changed cells' nets took detours. Since then the stage leaves a layout that is over the limit as routed, and sign-off judges the router's database (commit after eba4d2f, see the release run's record).

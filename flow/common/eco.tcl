@@ -138,6 +138,47 @@ if {[env_var_exists_and_non_empty CORNERS]} {
   set corners {}
 }
 
+# Collect the signal nets in the design-rule violations that the detailed route left, which are
+# routed again with the nets of the changed cells. A missing report stops the stage.
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $drc_report]} {
+  utl::error FLW 951 "eco: no detailed route report $drc_report"
+}
+set drc_nets [dict create]
+set drc_count 0
+set in [open $drc_report]
+foreach line [split [read $in] \n] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr drc_count
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set drc_nets [$net getName] $net
+    }
+  }
+}
+close $in
+puts "eco: $drc_count violations in [file tail $drc_report], on [dict size $drc_nets] signal nets: [dict keys $drc_nets]"
+
+# The stage is meant for the last few violations. Above ECO_DRC_LIMIT violations (default 500) in
+# the router's report it leaves the layout as routed, and sign-off judges the router's database.
+# Routed again with every other net held, the 3,076 nets of the 5,831 violations that the top's
+# detailed route left came to 26,130 violations after one pass and 13,963 after two (run
+# top-band-7). Routing only the 1,312 nets of its 564 changed cells, with the 2,446 nets in the
+# router's 7,332 violations held, took setup at SS from -58.6 ps as routed to -185.5 ps and the
+# worst slew from 393.7 to 634.9 ps (release run, commit eba4d2f): among the held wiring the
+# routed nets take detours.
+set drc_limit [expr {[env_var_exists_and_non_empty ECO_DRC_LIMIT] ? $::env(ECO_DRC_LIMIT) : 500}]
+if {$drc_count > $drc_limit} {
+  file copy -force $source_odb $result_odb
+  puts "eco: $drc_count violations are over the stage's limit of $drc_limit; the layout is left as routed, $source_odb copied to $result_odb"
+  exit
+}
+
 # Extract a database's routed wiring in a session of its own and read it at every corner. The
 # extractor rewrites every wire of the database it reads and loses patches on the way, so the
 # database that the stage edits and writes is never extracted.
@@ -255,44 +296,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] new or resized cells: [dict keys $changed]"
 
-# Collect the signal nets in the design-rule violations that the detailed route left, which are
-# routed again with the nets of the changed cells. A missing report stops the stage.
-set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {![file exists $drc_report]} {
-  utl::error FLW 951 "eco: no detailed route report $drc_report"
-}
-set drc_nets [dict create]
-set drc_count 0
-set in [open $drc_report]
-foreach line [split [read $in] \n] {
-  if {[regexp {^\s*violation type:} $line]} {
-    incr drc_count
-  }
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    continue
-  }
-  foreach source [regexp -all -inline {net:\S+} $sources] {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set drc_nets [$net getName] $net
-    }
-  }
-}
-close $in
-puts "eco: $drc_count violations in [file tail $drc_report], on [dict size $drc_nets] signal nets: [dict keys $drc_nets]"
-
-# The stage is meant for the last few violations. Routed again with every other net held, the
-# 3,076 nets of the 5,831 violations that the top's detailed route left came to 26,130 violations
-# after one pass and 13,963 after two (run top-band-7). Above ECO_DRC_LIMIT violations (default
-# 500) the nets in them keep their wiring, only the changed cells' nets are routed again, and
-# sign-off's routing check judges the violations as the router left them.
-set drc_limit [expr {[env_var_exists_and_non_empty ECO_DRC_LIMIT] ? $::env(ECO_DRC_LIMIT) : 500}]
-set drc_held [expr {$drc_count > $drc_limit}]
-if {$drc_held} {
-  puts "eco: $drc_count violations are over the stage's limit of $drc_limit; their [dict size $drc_nets] nets keep their wiring"
-  set drc_nets [dict create]
-}
-
 # Leave the layout as it is when nothing needs repair
 if {![dict size $changed] && ![dict size $drc_nets]} {
   file copy -force $source_odb $result_odb
@@ -367,24 +370,15 @@ for {set round 1} {$round <= 3} {incr round} {
   unset ::env(ECO_ROUTE_NETS)
   lassign [check_routed_nets $routed_odb $routed] count met
   puts "eco: round $round, $count violations on the routed nets, with [llength $met] other nets: $met"
-  # Over the limit, the nets that the routed nets meet are mostly those of the detailed route's own
-  # violations, so the stage routes once: on the top's route of run top-band-7 a second round of
-  # 2,198 nets stood at 23,899, 12,728 and 11,783 violations after its first three passes and was
-  # stopped, while the first round's 1,186 nets left the whole top at 7,083 in the router's check,
-  # against 6,392 as the detailed route left it (run top-eco-1)
-  if {!$count || ![llength $met] || $drc_held} {
+  if {!$count || ![llength $met]} {
     break
   }
   foreach name $met {
     dict set routed $name 1
   }
 }
-# Violations left on the routed nets stop the stage, unless the detailed route had left more than
-# the limit: then the layout is not clean either way, and sign-off's routing check counts them all
-if {$count && !$drc_held} {
+if {$count} {
   utl::error FLW 950 "$count violations left on the routed nets, see 5_4_eco_check.rpt"
-} elseif {$count} {
-  utl::warn FLW 952 "$count violations left on the routed nets, see 5_4_eco_check.rpt, besides the $drc_count that the detailed route left"
 }
 file copy -force $routed_odb $result_odb
 puts "eco: wrote $result_odb"

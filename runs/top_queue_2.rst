@@ -1,0 +1,38 @@
+The ready queue's read mux in groups of eight entries (trial on a branch)
+=========================================================================
+
+Run top-queue-1 found why global placement leaves each of the ready queue's entries across the whole queue: synthesis builds each bit's 128-way AND-OR read mux in its own order, pairing entries that have nothing to do with each other (bit 0 pairs entry 0 with entry 99), and the placer follows the mux. This trial changes the RTL so that the mux follows the entries: the read is an AND-OR over groups of eight neighbouring entries, and each group's result is a net that synthesis keeps (``(* keep *)``), so it pairs entries only within their group; the sixteen group results are then ORed. The function is unchanged. The change is on the branch ``queue-groups`` (commit f29416b, from main at 6d56e43), with one flow change: the ready queue's entry gates and leaf buffers are left where the tree builder puts them, in place of spreading them over the band's height, since an entry's registers now stand together.
+
+On the branch, the top's bench (25 of 25 items), design and coverage groups of sign-off pass (``signoff run signoff/wlp_top.toml --only design,bench,coverage``).
+
+Placement
+---------
+
+The top was synthesized, floorplanned and placed on the branch (6 threads, the partition's views of run port-eco-1). Its global placer diverged on the top level and went back to its snapshot of least wirelength, at an overflow of 0.195 (GPL-0999), where run top-band-7's placement had converged; the flow went on from there. Half-perimeter of the nets with two or more pins in the queue's region (``scripts/queue_array_trial.tcl`` with ``TRIAL_BASE``), against the placed top of run top-band-7:
+
+============== ========== ==========
+Nets (um)      top-band-7 groups
+============== ========== ==========
+entry clocks   12,676     4,348
+other logic    20,745     22,047
+buffers        26,557     13,471
+============== ========== ==========
+
+An entry's 25 registers now stand in a strip of about 37 by 4 um (entry 0 at x 100 to 137 um, y 107 to 111 um), where they had spanned about 65 by 37 um.
+
+Global route stage
+------------------
+
+After the tree (6 threads) the global route stage ends with no overflow, on 836,849 units of routing demand and 558,554 um of wire, against 1,026,066 and 678,933 um for the same floorplan with the previous RTL in the release run (``make signoff`` at commit eba4d2f). Its timing repair ended 7.8 ps inside the 20 ps margin (2.3 ps above it in the release run), at the launch registers. The usage of the global route's cells in the ready queue's region (x 96 to 175 um, y 89.9 to 133.4 um, ``scripts/congestion_map.tcl``), mean and number of cells at 90% or more, against run top-band-7:
+
+====== ====================== ======================
+Layer  top-band-7             groups
+====== ====================== ======================
+M2     82.7%, 3,831           74.0%, 2,370
+M3     75.1%, 2,718           49.6%, 263
+M4     79.1%, 3,759           69.3%, 1,356
+M5     57.0%, 1,638           28.6%, 69
+M6     89.7%, 4,164           81.2%, 1,935
+====== ====================== ======================
+
+The congestion map by layer is ``runs/pictures/top_queue_2_congestion.png`` (M2, M4, M6 and M7 from the top).
