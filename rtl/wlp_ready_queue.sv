@@ -51,11 +51,27 @@ module wlp_ready_queue
     assign entries[entry] = entry_data;
   end
 
-  // Read through an AND-OR mux on the one-hot select
+  // Read through an AND-OR mux on the one-hot select, in groups of neighbouring entries. Each
+  // group's result is kept as a net, so that synthesis pairs entries only within their group and
+  // the placer can keep a group's registers, clock gates and mux together.
+  localparam int GROUP_ENTRIES = 8;
+  localparam int GROUPS = SLOTS / GROUP_ENTRIES;
+
+  (* keep *) logic [GROUPS-1:0][ENTRY_BITS-1:0] group_read;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    always_comb begin
+      group_read[group] = '0;
+      for (int entry = group * GROUP_ENTRIES; entry < (group + 1) * GROUP_ENTRIES; entry++) begin
+        group_read[group] = group_read[group] | (entries[entry] & {ENTRY_BITS{read_select[entry]}});
+      end
+    end
+  end
+
   always_comb begin
     read_entry = '0;
-    for (int entry = 0; entry < SLOTS; entry++) begin
-      read_entry = read_entry | (entries[entry] & {ENTRY_BITS{read_select[entry]}});
+    for (int group = 0; group < GROUPS; group++) begin
+      read_entry = read_entry | group_read[group];
     end
   end
 

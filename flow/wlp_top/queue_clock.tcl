@@ -68,5 +68,6 @@ puts "queue_clock: root buffers removed below $thinned entry clock gates, which 
 # under most of the ready queue's detailed-route violations (global route of run top-band-6). A
 # leaf's registers span the band's height, so the leaf's longest wire grows by at most half of it;
 # the branch balance that follows takes the new arrivals.
-lassign [band_bounds] band_bottom band_top
-puts "queue_clock: [spread_by_rank $clock_cells $band_bottom $band_top] gates and leaf buffers spread over the band's height"
+# With the read mux in groups, each entry's registers stand together, and the gates and leaves stay
+# where the tree builder put them
+puts "queue_clock: [llength $clock_cells] gates and leaf buffers left in place"
