@@ -18,4 +18,4 @@ The route of the 1,186 nets (six passes, about 8 minutes) went 8,812, 2,966, 2,3
 
 Outcome: the stage routed once when the router's report is over the limit (``ECO_DRC_LIMIT``, default 500), wrote its result and warned (FLW 952) of the violations left on the routed nets, which sign-off's routing check counts with the rest (commit eba4d2f). On a route under the limit, as on the partition, it is unchanged. The top's detailed route, ECO stage and finish now run on ``ROUTE_CORES`` threads (14) within ``make``, as the run records did.
 
-In the release run (``make signoff`` at commit eba4d2f) that rule took the top's setup at SS from -58.6 ps as routed to -185.5 ps, and its worst slew from 393.7 to 634.9 ps, although the hold repair held (-15.0 ps to +6.3 ps): routed among the held wiring of 35,214 nets, the changed cells' nets took detours. Since then the stage leaves a layout that is over the limit as routed, and sign-off judges the router's database (commit after eba4d2f, see the release run's record).
+In the release run (``make signoff`` at commit eba4d2f) that rule took the top's setup at SS from -58.6 ps as routed to -185.5 ps, and its worst slew from 393.7 to 634.9 ps, although the hold repair held (-15.0 ps to +6.3 ps): routed among the held wiring of 35,214 nets, the changed cells' nets took detours. Since then the stage leaves a layout that is over the limit as routed, and sign-off judges the router's database (commit e5e8b13).

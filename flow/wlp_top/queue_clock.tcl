@@ -2,11 +2,9 @@
 #
 # The tree builder hangs a root buffer and two leaf buffers, all BUFx8, below each entry's clock
 # gate. Over half of the detailed router's violations lay among the ready queue's registers, where
-# a BUFx8 stood beside every three registers (run top-route-3). An entry's 33 registers lie 35 to
-# 100 um apart (half-perimeter, placed top of run top-route-3), so the leaves stay; the root
-# buffer goes, and the clock gate, one size up, drives the two leaves itself.
+# a BUFx8 stood beside every three registers (run top-route-3). The leaves stay; the root buffer
+# goes, and the clock gate, one size up, drives the two leaves itself.
 
-source [file join [file dirname [info script]] cone.tcl]
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
@@ -62,12 +60,9 @@ if {$thinned == 0} {
 }
 puts "queue_clock: root buffers removed below $thinned entry clock gates, which are now ICGx2"
 
-# Spread the gates and their leaves over the band's height. Each entry's registers stand across the
-# whole queue, so every leaf sat at the centre of its half and every gate between its two: the 128
-# gates and 256 leaves packed the band's middle rows to 73 to 85% of their area at x 120 to 140 um,
-# under most of the ready queue's detailed-route violations (global route of run top-band-6). A
-# leaf's registers span the band's height, so the leaf's longest wire grows by at most half of it;
-# the branch balance that follows takes the new arrivals.
-# With the read mux in groups, each entry's registers stand together, and the gates and leaves stay
-# where the tree builder put them
-puts "queue_clock: [llength $clock_cells] gates and leaf buffers left in place"
+# The gates and their leaves stay where the tree builder put them. They were once spread over the
+# band's height, when each entry's registers stood across the whole queue and the tree builder had
+# packed all 128 gates and 256 leaves into the band's middle rows (global route of run
+# top-band-6). With the read mux in groups of eight entries each entry's registers stand in a strip
+# of about 37 by 4 um (run top-queue-2), and its gate and leaves beside them.
+puts "queue_clock: [llength $clock_cells] gates and leaf buffers left where the tree builder put them"
