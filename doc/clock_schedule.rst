@@ -112,27 +112,30 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.3 to +8.3 ps against the registers (run top-signoff-6, estimate).
-Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 141.2 ps ahead of the register mean (run top-signoff-6).
-``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: -1.9 ps with 9 buffers (run top-signoff-6).
-Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). Built: +31.6 ps with 102 leaf buffers and 102 delay buffers (run top-band-5).
+SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.9 to +8.6 ps against the register mean after the repair (release run, estimate).
+Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 140.7 ps ahead of the register mean after the repair (release run).
+``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +2.5 ps with 9 buffers after the repair (release run).
+Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). Built: +36.4 ps with 98 leaf buffers and 98 delay buffers before the repair (release run).
 ============================================ ============ ========================================================================================================
 
 Built trees
 -----------
 
-The figures below are from run top-signoff-6 after the tree and its balance (stage 4_1_cts, before the repair). They are placement estimates from the tree stage, on parasitics estimated from placement. The routed figures of this run are not yet measured.
+The figures below are from release 1.0's build (the release run, commit eba4d2f) after the tree and its balance (stage 4_1_cts, before the repair), on parasitics estimated from placement. The balance passes added 197 delay buffers and set 31 late clock gates one size up; the tap pass added about 21.3 ps a buffer and the branch pass about 16.6 ps. The partition's insertion read from its slow view was 137.8 ps.
 
 ================================== ================= ================= ===========================================================
 Figure                             SS                FF                Note
 ================================== ================= ================= ===========================================================
-``core_clk`` register mean         389.1 ps          230.9 ps          6,684 top registers
-``cfg_clk`` register mean          387.2 ps          204.6 ps          103 registers, 9 root buffers
-Partition ``core_clk`` pins        247.9 to 251.5 ps 156.1 to 158.3 ps before the partition's own insertion (137.8 ps at SS)
-SRAM clock pins                    386.8 to 397.4 ps 224.6 to 230.4 ps estimates, on the SRAM's typical-only view
+``core_clk`` register mean         390.2 ps          231.9 ps          6,684 top registers
+``cfg_clk`` register mean          387.7 ps          204.7 ps          103 registers, 9 root buffers (105.8 ps before them)
+Partition ``core_clk`` pins        250.1 to 253.1 ps 158.2 to 160.1 ps before the partition's own insertion (137.8 ps at SS)
+SRAM clock pins                    383.9 to 394.8 ps 222.0 to 230.0 ps estimates, on the SRAM's typical-only view
+Launch registers                   +36.4 ps          n/a               after the mean, 98 delay buffers on their 98 leaf buffers
 ================================== ================= ================= ===========================================================
 
-The repair that follows in the same stage added 427 hold buffers and moved the register means to 389.8 ps for ``core_clk`` and 392.7 ps for ``cfg_clk`` at SS, and the SRAM clock pins to 389.0 to 401.9 ps (estimates). The partition pins moved by 0.2 ps or less.
+The repair that follows in the same stage added 542 hold buffers and moved the register means to 390.7 ps for ``core_clk`` and 393.2 ps for ``cfg_clk`` at SS, and the SRAM clock pins to 387.8 to 399.3 ps (estimates). The partition pins moved by 0.1 ps or less.
+
+On release 1.0's routed top the project's own clock-tree check, on the flow's extraction of the routed layout, gives 93.5 ps of ``core_clk`` skew at SS and 49.8 ps at FF across both levels, and 525.2 ps of insertion at SS from the port to the latest sink through the partitions; ``cfg_clk`` skew 7.4 ps and se skew 18.1 ps (release run). Sign-off's clock check finds the clock-pin slew at TT over 60 ps at 863 of 6,787 pins, the worst 130.56 ps, at the ready queue's entry registers, whose leaf buffers were spread over the band's height while each entry's registers stood across the queue. With the read mux in groups (commit 53f063c, after the release) the leaves stay beside their entry's registers.
 
 Before the trunk was taken into the flow, it was compared with the stock tree on the same placement, with the own clock-tree check on estimated parasitics:
 
@@ -148,8 +151,6 @@ Setup WNS at SS after repair                             -19.7 ps      -33.3 ps
 ======================================================== ============= =============
 
 The setup loss comes from the launch registers, which the stock tree clocked late and the trunk clocks at the mean.
-
-On the revised top as routed in run top-band-7 (the own clock-tree check on the flow's extraction of the routed layout, with 5,831 router violations left), the trunk gives 84.6 ps of ``core_clk`` skew at SS and 66.1 ps at FF across both levels, and 523.8 ps of insertion at SS from the port to the latest sink through the partitions; ``cfg_clk`` skew is 6.4 ps and se skew 18.1 ps. In that run the ready queue's entry gates and their leaf buffers are spread over the band's height after the tree (``flow/wlp_top/queue_clock.tcl``), and sign-off's clock check reads 136.95 ps of slew at TT at the worst entry register's clock pin, 778 of 6,787 pins over 60 ps, against 111.15 ps and 642 pins with the leaves at the queue's centre (run top-band-6).
 
 Inside the partition, the routed partition (run port-signoff-2) has a ``core_clk`` mean arrival of 152.5 ps with 17.3 ps of skew, and 19.8 ps of se skew.
 

@@ -3,7 +3,7 @@ Donousa-WLP integration
 
 ``wlp_top`` is delivered as one hard macro. It holds the eight port partitions ``u_port0`` to ``u_port7`` (``wlp_port``, hardened once), the launch logic, the AXI4-Lite registers and the eight launch-buffer SRAMs. You place it between the shader engines, the wave dispatcher and the register interconnect, feed its clocks and supplies from the chip, and time it with its own views. Its ports and their behaviour are specified in the interface specification, its clocks in the clock schedule.
 
-The block is not signed off: its top level is routed with violations left and misses setup, hold and slew (the README's open items). Every figure on this page is measured on the revised floorplan as routed in run top-band-7, unless it names another run, and moves with the closure. Figures that rest on the SRAM's typical-only view are marked as estimates. The outline, the pins and the supply straps below are the floorplan's and do not move with the closure.
+The block is not signed off: its top level is routed with violations left and misses setup, hold and slew (the README's open items). Every figure on this page is measured on release 1.0's build (the release run, commit eba4d2f), unless it names another run, and moves with the closure. Figures that rest on the SRAM's typical-only view are marked as estimates. The outline, the pins and the supply straps below are the floorplan's and do not move with the closure.
 
 Outline and orientation
 -----------------------
@@ -13,7 +13,7 @@ The block is built for orientation R0, with ports 0 to 3 on the north edge. It m
 All outline figures are in this one table. Coordinates are from the block's lower left corner, in um.
 
 =================================== ==========================================================================
-Figure (run top-band-7)             Value
+Figure (release run)                Value
 =================================== ==========================================================================
 Die                                 339.984 x 223.290 um, 75,915 um2, aspect 1.523:1
 Core rows                           y 0.270 to 223.020
@@ -97,7 +97,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``. Each is a pin of 32 straps on M7, 0.544 um wide, running the full height of the block at a pitch of 10.8 um, the ``VDD`` straps from x 2.400 and the ``VSS`` straps from x 1.728. Connect the chip's M8 grid to every strap with V7 vias along its length. The abstract also gives the ends of the block's M1 and M2 rails and M6 straps at the outline as pin shapes. The figures below assume that the supply comes in on the M7 straps.
 
-The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside each partition and 1.9% in the top. Both levels are analysed with every M7 strap of the pin held at the rail along its whole length, and with each SRAM drawing 1.8 mW. Any drop in the chip's grid above the straps comes on top of these figures. The partition drops 0.18% on ``VDD`` and 0.16% on ``VSS`` (run port-eco-1), and the top 0.80% and 0.84%, with every row strapped (run top-band-7); the project's own check sums the two levels to 0.978% and 1.000% of the 3%. All of these are estimates.
+The static IR drop limit of 3% per rail is shared between the levels: 1.0% inside each partition and 1.9% in the top. Both levels are analysed with every M7 strap of the pin held at the rail along its whole length, and with each SRAM drawing 1.8 mW. Any drop in the chip's grid above the straps comes on top of these figures. The partition drops 0.176% on ``VDD`` and 0.163% on ``VSS``, and the top 0.925% and 1.050%, with every row strapped; the project's own check sums the two levels to 1.101% and 1.214% of the 3% (release run). All of these are estimates.
 
 Clocks
 ------
@@ -109,22 +109,22 @@ Every clock enters at a pin, and all timing inside is done with propagated clock
    :widths: 10 45 45
 
    * - Clock
-     - Inside the block (run top-band-7, SS and in parentheses FF)
+     - Inside the block (release run, SS and in parentheses FF)
      - What the chip's tree must do
    * - ``core_clk``
-     - Register mean arrival 389.1 ps (230.9 ps) after the tree (estimated parasitics, run top-band-7's tree stage). Clock-tree paths in the model 387.8 to 518.8 ps (231.8 to 328.8 ps). Latest sink through the partitions 523.8 ps.
+     - Register mean arrival 390.7 ps (232.1 ps) after the tree and its repair, on estimated parasitics. Clock-tree paths in the model 381.3 to 506.1 ps (237.8 to 314.5 ps). Latest sink through the partitions 525.2 ps.
      - Treat the pin as a macro sink whose insertion is the register mean, so that the block's registers share the edge of the chip's own registers, the dispatcher's among them. The launch port's budgets count from that mean.
    * - ``cfg_clk``
-     - Register mean 387.2 ps after the tree, balanced to ``core_clk`` at the cfg root. Clock-tree paths 370.4 to 463.2 ps (196.0 to 217.8 ps).
+     - Register mean 393.2 ps (207.1 ps) after the tree and its repair, balanced to ``core_clk`` by 9 buffers at the cfg root. Clock-tree paths 370.9 to 464.8 ps (196.2 to 219.4 ps).
      - Deliver ``cfg_clk`` edge-aligned with ``core_clk`` at the two pins. The two are timed together without synchronizers and with no skew between the pins, so any skew that your tree leaves between them comes out of the paths between the two domains.
    * - ``se_clk[i]``
      - No buffer in the top (0.0 ps to the partition pin in the model). Inside the partition 215.1 to 269.0 ps (120.7 to 143.1 ps), from the partition's own models.
      - Send ``se_clk[i]`` with the batches of shader engine ``i``, on the same route as the ``batchI`` bits. The port is timed against the clock at the pin, so do not balance ``se_clk[i]`` against the block's insertion. Skew between the clock and its data at the pins counts against the 45% budgets.
    * - ``scan_clk``
-     - Clock-tree paths 303.5 to 623.5 ps (169.2 to 336.2 ps).
+     - Clock-tree paths 306.9 to 631.5 ps (169.7 to 340.5 ps).
      - Shift mode only, up to 100 MHz. The tester drives and samples every port on it.
 
-The clock-tree paths are those that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``). They end at the top's own registers and at the partitions' clock pins, so a register inside a partition adds the partition's own insertion (``core_clk`` 126.1 to 159.8 ps at SS). The register means are from the clock schedule. The ``core_clk`` tree has 84.6 ps of skew at SS and 66.1 ps at FF across both levels as routed in run top-band-7 (the project's own clock-tree check), against a limit of 100 ps.
+The clock-tree paths are those that the timing models carry (``min_clock_tree_path`` and ``max_clock_tree_path``). They end at the top's own registers and at the partitions' clock pins, so a register inside a partition adds the partition's own insertion (``core_clk`` 126.1 to 159.8 ps at SS). The register means are from the clock schedule. The ``core_clk`` tree has 93.5 ps of skew at SS and 49.8 ps at FF across both levels (the project's own clock-tree check, release run), against a limit of 100 ps.
 
 Port budgets
 ------------
@@ -160,7 +160,7 @@ Each budget is the share of the period that is left outside the block. In the fu
      - held at 0
      - held at 1
 
-What the slow and fast models give at the pins, against the clock at its pin (run top-band-7's views, clock to output at 2 fF, read by ``scripts/integration_figures.py``):
+What the slow and fast models give at the pins, against the clock at its pin (release run's views, clock to output at 2 fF, read by ``scripts/integration_figures.py``):
 
 .. list-table::
    :header-rows: 1
@@ -173,38 +173,38 @@ What the slow and fast models give at the pins, against the clock at its pin (ru
      - Clock to output, SS / FF (ps)
    * - ``launch_ready``
      - ``core_clk``
-     - -202.2 / -118.2
-     - 336.2 / 223.1
+     - -180.2 / -92.0
+     - 316.0 / 205.3
      - 
    * - ``launch_*`` outputs
      - ``core_clk``
      - 
      - 
-     - 576.3 to 680.5 / 356.9 to 405.3
+     - 544.0 to 670.4 / 333.2 to 390.3
    * - ``batchI_*`` inputs
      - ``se_clk[i]``
      - 187.5 to 383.3 / 77.5 to 148.3
-     - up to -144.2 / -57.9
+     - up to -144.2 / -57.8
      - 
    * - ``batchI_ready``
      - ``se_clk[i]``
      - 
      - 
-     - 359.6 to 360.2 / 199.6 to 200.6
+     - 359.6 to 360.3 / 199.6 to 200.6
    * - ``axi_*`` inputs
      - ``cfg_clk``
-     - up to 47.9 / 15.3
-     - up to 267.2 / 151.1
+     - up to 34.3 / 8.3
+     - up to 288.6 / 160.3
      - 
    * - ``axi_*`` outputs
      - ``cfg_clk``
      - 
      - 
-     - 498.3 to 641.8 / 261.2 to 329.0
+     - 524.4 to 684.1 / 275.2 to 354.0
 
 The negative setup and the large hold at the ``core_clk`` and ``cfg_clk`` ports are the clocks' insertion: data is checked at the registers, about 390 ps after the edge at the pin. A chip tree that delivers the pin early by the register mean turns them back into ordinary figures. The record-batch inputs carry the partition's own hold delay, which is why their hold is negative.
 
-The models carry no on-chip variation, because ``write_timing_model`` leaves out the 5% derates that the block is signed off with. On run top-band-7 ``make views-check`` finds the slow model's setup at ``launch_ready`` (-202.2 ps) 33.0 ps below the block's own timing of that port with its derates (-169.2 ps), and within 1.0 ps of it without them. At the record-batch ports the two agree within 1.1 ps, since the top's share of those paths is short and the partitions' own models carry no derates either. Until the models carry the derates, add 33 ps to the setup that the slow model gives at ``launch_ready``. The hold figures of the fast model lack the derates in the same way, and no check measures them yet.
+The models carry no on-chip variation, because ``write_timing_model`` leaves out the 5% derates that the block is signed off with. On the release run ``make views-check`` finds the slow model's setup at ``launch_ready`` (-183.2 ps) 31.7 ps below the block's own timing of that port with its derates (-151.6 ps), and within 1.1 ps of it without them. At the record-batch ports the two agree within 1.1 ps, since the top's share of those paths is short and the partitions' own models carry no derates either. Until the models carry the derates, add 32 ps to the setup that the slow model gives at ``launch_ready``. The hold figures of the fast model lack the derates in the same way, and no check measures them yet.
 
 Resets
 ------
@@ -224,7 +224,7 @@ Each reset may later be asserted alone, and the interface specification sets no 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in 37 chains of 49,595 flip-flops in all: 6,787 in the top (run top-band-7) and 5,351 in each partition (run port-eco-1). Each chain stays in one clock domain and has its own ``scan_in`` and ``scan_out`` bit. Bits ``4i`` and ``4i+1`` are the ``se_clk`` chains of port ``i``, bits ``4i+2`` and ``4i+3`` its ``core_clk`` chains, bits 32 to 35 the top's ``core_clk`` chains and bit 36 its ``cfg_clk`` chain. The scan flip-flops have an inverting output, so a chain may invert.
+Every flip-flop is a scan flip-flop, in 37 chains of 49,595 flip-flops in all: 6,787 in the top and 5,351 in each partition (release run, own scan-shift check). Each chain stays in one clock domain and has its own ``scan_in`` and ``scan_out`` bit. Bits ``4i`` and ``4i+1`` are the ``se_clk`` chains of port ``i``, bits ``4i+2`` and ``4i+3`` its ``core_clk`` chains, bits 32 to 35 the top's ``core_clk`` chains and bit 36 its ``cfg_clk`` chain. The scan flip-flops have an inverting output, so a chain may invert.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz with the functional clocks held low. ``test_mode`` selects ``scan_clk`` at every clock root, bypasses the reset synchronizers and holds the SRAM enables low. In the functional mode both must be held at 0.
 

@@ -59,7 +59,7 @@ Bank ``b`` keeps wave positions ``4b`` to ``4b+3``. An aligned full beat then wr
 Ready queue
 ~~~~~~~~~~~
 
-The head must not be read by decoding a binary pointer through a 128-way fan-out in one cycle. The read select is a one-hot read pointer held in a register, and the head register is clocked on the same branch of the tree as the register that selects it, so the two see the same clock arrival. Push order, one push and one pop per cycle, the 128 entries and the launch bound above are unchanged. The queue's array sits on its pop side, next to the launcher's read issue.
+The head must not be read by decoding a binary pointer through a 128-way fan-out in one cycle. The read select is a one-hot read pointer held in a register, and the head register is clocked on the same branch of the tree as the register that selects it, so the two see the same clock arrival. The read is an AND-OR over groups of eight neighbouring entries, whose results synthesis keeps as nets, and then an OR of the sixteen groups. Left as one 128-way AND-OR, synthesis paired the entries in each bit's mux in its own order, the placer followed the mux, and each entry's registers stood across the whole queue with its clock, read select and write select; the queue's region then held most of the detailed router's violations (runs top-band-7 and top-queue-1). With the groups each entry's registers stand together (run top-queue-2). Push order, one push and one pop per cycle, the 128 entries and the launch bound above are unchanged. The queue's array sits on its pop side, next to the launcher's read issue.
 
 The head register holds the oldest wave. It loads the entry under the read select whenever it is empty or popped and the queue holds an entry written on an earlier edge, and the select then moves on by one entry. An entry is never read on the edge that writes it, so the head needs no bypass. A push into an empty queue reaches the head one edge after its entry is written, which the five edges above include. The core reset sets the select to entry 0, and the select's clock gate is held open during the reset so that the reset reaches it. A select that scan shifting has left with other than one bit set is therefore restored by the reset that must follow shift mode.
 
@@ -142,6 +142,45 @@ Utilization is 52% at both levels. The partition's outline is set from its synth
      - 76,700 um2
 
 The ceilings are locked limits, set near 50% utilization at each level. The partition's die has a 1.08 um margin around its core, so at exactly 50% its die would be about 7,830 um2, and its ceiling corresponds to about 50.4%. The top's ceiling is about 2,240 um2 above the die sized here, which is about 6.6 um of band height. The utilization check (52% within 2 points) decides the rest.
+
+Planned sizes against those measured on release 1.0's build (release run, commit eba4d2f):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Item
+     - Planned
+     - Measured
+   * - Partition cells
+     - about 23,000
+     - 20,213 synthesized, 22,072 placed, 5,351 of them flip-flops
+   * - Partition cell area
+     - about 3,000 um2
+     - 3,711.1 um2
+   * - Partition outline
+     - 74 x 78 um at first, then about 84.6 x 89.1 um
+     - 84.672 x 88.560 um (7,498.6 um2), 52.5% utilization
+   * - Top cells
+     - about 19,000, about 5,500 of them flip-flops
+     - 25,899 synthesized at ``NODE_CONTEXTS`` 16, 32,408 placed, 6,787 flip-flops
+   * - Top cell area
+     - about 3,000 um2
+     - 5,231.5 um2, with 2,247.2 um2 of SRAM
+   * - Placed cells over both levels
+     - about 203,000
+     - 208,984
+   * - Band
+     - about 38 um
+     - 43.470 um, the tallest under the die ceiling
+   * - Top die
+     - about 340 x 219 um
+     - 339.984 x 223.290 um (75,915 um2), 47.4% utilization
+   * - Crossbar slices of a pair
+     - about 80 um2
+     - 109.2 to 135.7 um2 (run top-band-6)
+
+The top's cells came out larger than planned: its flip-flops by about a quarter, and its logic with the crossbar slices, the launch path's repair and about 870 hold buffers. The band is therefore the tallest that the die ceiling allows, and the top stays under the 52% utilization target.
 
 The band has no spare rows for wiring, so the routing past the SRAM block is planned. The macros block M1 to M4. In ASAP7 M2, M4 and M6 run east-west and M3, M5 and M7 north-south, so the through-traffic runs on M6 over the macros, which gives about 525 tracks at the 64 nm pitch over their 33.6 um height, less the supply straps and the wide wires of the ``core_clk`` trunk. The largest group is the read data on its way east to the launch registers, and the roughly 190 nets of the crossbar slices run east to the channels beside it. Over the left macro of the east pair the 384 read bits of the first three pairs meet the slice nets (about 575 nets), and over its right macro all 512 read bits pass with the rest of the east end's nets (about 560). Both are over what M6 above the macros can take, so about 100 nets at each of those macros leave the band: they rise on M7 and run on M6 over partitions 3 and 7, which route only up to M5. M5 cannot take that step, because it would cross partition area. A row of partitions offers about 1,390 M6 tracks over its 89.1 um height.
 

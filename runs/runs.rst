@@ -358,3 +358,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_queue_1.rst``
+   * - release-1.0
+     - both
+     - eba4d2f
+     - ``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` on each level: wlp_port SIGNOFF PASS (both runs); wlp_top SIGNOFF FAIL, detailed route 7,332 violations, routed ECO stage routed its changed cells' nets among held wiring and lost setup (-58.6 to -185.5 ps)
+     - -185.5
+     - -106,600 (1,276 endpoints)
+     - +0.008
+     - 0
+     - 7,332
+     - 5,231.5
+     - ``release_1_0.rst``
+   * - top-queue-2
+     - wlp_top
+     - f29416b (main 53f063c)
+     - read mux in groups of eight entries: synthesis, placement, tree, global route (no overflow, 18% less wire) and detailed route on 4 threads, 701 violations after six passes; no sign-off
+     - -64.7 (flow's extraction)
+     - -
+     - +1.5
+     - 0
+     - 701
+     - -
+     - ``top_queue_2.rst``

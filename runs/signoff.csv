@@ -12,18 +12,18 @@ wlp_port,power_mw,8.2163
 wlp_port,setup_slack_ns,0.006924
 wlp_port,synth_cells,20213
 wlp_port,timed_endpoints,21722
-wlp_port,wire_length_um,1.1907e+05
+wlp_port,wire_length_um,119070
 wlp_top,bench_records_per_cycle,8
-wlp_top,cell_area_um2,5029.5
-wlp_top,core_area_um2,78149
-wlp_top,die_area_um2,78329
+wlp_top,cell_area_um2,5231.52
+wlp_top,core_area_um2,75731.4
+wlp_top,die_area_um2,75915
 wlp_top,excepted_endpoints,40
 wlp_top,exceptions,8
-wlp_top,hold_slack_ns,-0.012848
+wlp_top,hold_slack_ns,8e-06
 wlp_top,max_delays_ns,0.8
 wlp_top,period_ns,0.94
 wlp_top,power_mw,104.85
-wlp_top,setup_slack_ns,-0.081879
-wlp_top,synth_cells,25764
+wlp_top,setup_slack_ns,-0.18548
+wlp_top,synth_cells,25899
 wlp_top,timed_endpoints,35296
-wlp_top,wire_length_um,522350
+wlp_top,wire_length_um,625713

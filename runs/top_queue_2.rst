@@ -1,7 +1,7 @@
 The ready queue's read mux in groups of eight entries (trial on a branch)
 =========================================================================
 
-Run top-queue-1 found why global placement leaves each of the ready queue's entries across the whole queue: synthesis builds each bit's 128-way AND-OR read mux in its own order, pairing entries that have nothing to do with each other (bit 0 pairs entry 0 with entry 99), and the placer follows the mux. This trial changes the RTL so that the mux follows the entries: the read is an AND-OR over groups of eight neighbouring entries, and each group's result is a net that synthesis keeps (``(* keep *)``), so it pairs entries only within their group; the sixteen group results are then ORed. The function is unchanged. The change is on the branch ``queue-groups`` (commit f29416b, from main at 6d56e43), with one flow change: the ready queue's entry gates and leaf buffers are left where the tree builder puts them, in place of spreading them over the band's height, since an entry's registers now stand together.
+Run top-queue-1 found why global placement leaves each of the ready queue's entries across the whole queue: synthesis builds each bit's 128-way AND-OR read mux in its own order, pairing entries that have nothing to do with each other (bit 0 pairs entry 0 with entry 99), and the placer follows the mux. This trial changes the RTL so that the mux follows the entries: the read is an AND-OR over groups of eight neighbouring entries, and each group's result is a net that synthesis keeps (``(* keep *)``), so it pairs entries only within their group; the sixteen group results are then ORed. The function is unchanged. The change was made on a branch (commit f29416b, from main at 6d56e43) and taken into main after this run (commit 53f063c), with one flow change: the ready queue's entry gates and leaf buffers are left where the tree builder puts them, in place of spreading them over the band's height, since an entry's registers now stand together.
 
 On the branch, the top's bench (25 of 25 items), design and coverage groups of sign-off pass (``signoff run signoff/wlp_top.toml --only design,bench,coverage``).
 
@@ -36,3 +36,25 @@ M6     89.7%, 4,164           81.2%, 1,935
 ====== ====================== ======================
 
 The congestion map by layer is ``runs/pictures/top_queue_2_congestion.png`` (M2, M4, M6 and M7 from the top).
+
+Detailed route
+--------------
+
+The detailed route ran on 4 threads beside the release run (1 hour 15 minutes, six passes). Its count after each pass, against the release run, which has the previous RTL on the same floorplan and scripts:
+
+=========== ============== ==============
+Pass        groups         release
+=========== ============== ==============
+0           23,766         41,043
+1           7,126          21,610
+2           6,327          20,322
+3           1,934          10,888
+4           1,064          8,803
+5           701            7,332
+=========== ============== ==============
+
+By 10 um tile (``scripts/drc_tiles.py``), the 701 lie in pair 0's pin channel (x 180 to 200 um: 129 at y 130 to 140, 84 at y 90 to 100, 50 and 42 beside them), at x 40 to 50 um, y 110 to 120 um (88), in pair 3's channel at y 90 to 100 um (42) and at the west edge's pins; the ready queue's region (x 96 to 175 um) has almost none. By type: end-of-line keep-outs on M2 to M4 (207), M5 spacing (75), M2 shorts (74), M5 rect-only (69).
+
+The routed ECO stage's own extraction of this route (``flow/common/eco.tcl`` as of commit e5e8b13, with ``ECO_DRC_LIMIT=1000`` so that it would route the violations' nets) gave no pin over the slew limit at SS (worst 314.8 ps) or FF (286.9 ps), setup -64.7 ps at SS and hold +1.5 ps at FF, against 182 pins over, -58.6 ps and -15.0 ps on the release run's route before its ECO stage. Its repairs changed 309 cells, and its route of 1,149 nets (the 367 in the router's violations and those of the changed cells, with 34,137 held) stood at 3,106 and then 2,834 violations after its first two passes; it was stopped to leave the machine to the release run. The stage's limit stays at 500.
+
+Sign-off was not run on this top. Next: the top with the read mux in groups through ``make signoff``, with its remaining violations in pair 0's channel and at the slot pool, and its setup at the SRAMs' write pins.
