@@ -79,10 +79,10 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-Each item has its row in `signoff/pending`.
+Each miss below has its row in `signoff/pending`; the last three items are not sign-off misses.
 
 - The top is not routed clean. The floorplan keeps the tallest band under the 76,700 um2 ceiling (47.4% utilization; at 52% global routing overflowed by 8,620, run top-band-1). Global routing after the tree had no overflow once M6 over the partitions was counted in full and the bank slices and the ready queue's clock cells were spread over the band (runs top-band-6 and top-band-7), but the detailed route left 5,831 violations in run top-band-7 and 7,332 in the release run, about 3,900 of them in the ready queue's region. Three placement attempts at the queue did not remove them: spreading its clock cells (run top-band-7), arranging its registers after global placement as an array or by tiles (run top-queue-1, which showed that synthesis paired the entries of each bit's read mux in its own order), and the wider channel (run top-band-7, the placer diverged). The fourth attempt changes the RTL so that the read mux follows the entries (commit 53f063c, after the release): the detailed route then leaves 701 violations, mostly in pair 0's pin channel (x 180 to 200 um) and at the slot pool, with no pin over the slew limit (run top-queue-2). That top has not been through the routed ECO stage or sign-off; 701 is over the stage's limit of 500.
-- Setup at SS: -185.5 ps on release 1.0's top, from -58.6 ps as routed before its routed ECO stage, whose route of 1,312 nets among held wiring took detours (release run); the stage now leaves a route over its limit as routed (commit e5e8b13). The worst paths run from the contexts' select and lane-enable registers to the SRAMs' write pins through pair 0's and bank 6's channels. With the read mux in groups the routed top is at -64.7 ps on the flow's extraction (run top-queue-2). The slot pool's next-slot loop is packed after global placement (`flow/wlp_top/slot_pool.tcl`), and the launch registers are clocked 31.6 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`).
+- Setup at SS: -185.5 ps on release 1.0's top, from -58.6 ps as routed before its routed ECO stage, whose route of 1,312 nets among held wiring took detours (release run); the stage now leaves a route over its limit as routed (commit e5e8b13). The worst paths run from the contexts' select and lane-enable registers to the SRAMs' write pins through pair 0's and bank 6's channels. With the read mux in groups the routed top is at -64.7 ps on the flow's extraction (run top-queue-2). The slot pool's next-slot loop is packed after global placement (`flow/wlp_top/slot_pool.tcl`), and the launch registers are clocked 36.4 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`, release run).
 - Clock-pin slew at TT: 130.56 ps at the ready queue's entry registers, 863 of 6,787 pins over 60 ps (release run). The entry clock leaves were spread over the band's height while each entry's registers stood across the queue; with the read mux in groups they stay beside their entry's registers (commit 53f063c), not yet through sign-off.
 - Flat timing across both levels on release 1.0's layouts: func setup -185.5 ps at SS, shift hold -14.3 ps at SS (3 endpoints) and -4.5 ps at FF (4). The partition views leave out about 38 ps of derate on the record-batch inputs' delay chains.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes, bank 7 at 1.823 mW. The write data still returns to zero in every idle cycle (16 transitions a cycle).
