@@ -372,11 +372,11 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
    * - top-queue-2
      - wlp_top
      - f29416b (main 53f063c)
-     - read mux in groups of eight entries: synthesis, placement, tree, global route (no overflow, 18% less wire) and detailed route on 4 threads, 701 violations after six passes; no sign-off
-     - -64.7 (flow's extraction)
-     - -
-     - +1.5
+     - read mux in groups of eight entries: synthesis, placement, tree, global route (no overflow, 18% less wire), detailed route on 4 threads (701 violations after six passes), ECO stage left it as routed, finish, whole sign-off: SIGNOFF FAIL, 705 routing violations, 66 LVS shorts, slews pass
+     - -64.7
+     - -4,100 (264 endpoints)
+     - -8.1 (shift, SS)
      - 0
      - 701
-     - -
+     - 5,062.6
      - ``top_queue_2.rst``

@@ -57,4 +57,35 @@ By 10 um tile (``scripts/drc_tiles.py``), the 701 lie in pair 0's pin channel (x
 
 The routed ECO stage's own extraction of this route (``flow/common/eco.tcl`` as of commit e5e8b13, with ``ECO_DRC_LIMIT=1000`` so that it would route the violations' nets) gave no pin over the slew limit at SS (worst 314.8 ps) or FF (286.9 ps), setup -64.7 ps at SS and hold +1.5 ps at FF, against 182 pins over, -58.6 ps and -15.0 ps on the release run's route before its ECO stage. Its repairs changed 309 cells, and its route of 1,149 nets (the 367 in the router's violations and those of the changed cells, with 34,137 held) stood at 3,106 and then 2,834 violations after its first two passes; it was stopped to leave the machine to the release run. The stage's limit stays at 500.
 
-Sign-off was not run on this top. Next: the top with the read mux in groups through ``make signoff``, with its remaining violations in pair 0's channel and at the slot pool, and its setup at the SRAMs' write pins.
+Finish and sign-off
+-------------------
+
+The routed ECO stage of commit e5e8b13 left the route as it stood (701 violations, over its limit of 500), and the finish and GDS ran on 14 threads. A whole sign-off run followed (``signoff run signoff/wlp_top.toml -j 14``, 36 minutes) from a checkout of main at commit b31f500, whose RTL and scripts are those of this build, with the release run's partition (its build and sign-off folders linked in). The layout picture is ``runs/pictures/top_queue_2_layers.png`` (``scripts/gds_picture.py``, M1 to M6).
+
+SIGNOFF FAIL wlp_top, 21 groups passed; failed: slack, clocks, electrical, levels, record; open: routing, drc, lvs. Against the release run:
+
+================================== ============================== ==============================
+Figure                             groups (this run)              release
+================================== ============================== ==============================
+setup at SS                        -64.7 ps, 264 endpoints,       -185.5 ps, 1,276 endpoints,
+                                   4.1 ns in all                  106.6 ns in all
+hold                               -8.1 ps, shift mode at SS      +0.008 ps
+                                   (23 endpoints)
+routing check                      705 violations, 4 of 34 items  7,891, 4 of 48 items
+LVS shorts                         66                             303
+DRC rule items failing             14 of 17 (201 markers)         23 of 26 (1,453 markers)
+clock-pin slew at TT               40.07 ps, passes               130.56 ps, 863 pins over
+pins over the slew limit at SS     none                           110
+IR drop, worst rail                0.83%                          1.05%
+wire                               489,156 um                     625,713 um
+cell area                          5,062.6 um2                    5,231.5 um2
+placed cells                       31,105                         32,408
+================================== ============================== ==============================
+
+- slack: setup's worst path runs from ``u_context.c_select[5]`` to ``u_slot_pool.free_slots[2]``; shift-mode hold misses at SS from ``scan_in[36]`` to ``u_axi_regs.write_word[6]``'s scan input, by 8.1 ps.
+- clocks and electrical fail only because their pending rows (``wlp_top:clocks:slew/*``, ``wlp_top:electrical:slew/*``) have nothing left to cover on this top: the slews pass.
+- levels: the partition's sign-off verdict predates the change to ``rtl/wlp_ready_queue.sv``, which sign-off counts against it; ``make signoff`` signs the partition off again first.
+- record: the figures moved from the release's, as the table shows.
+- routing: the violations lie mostly in pair 0's pin channel (x 180 to 200 um), at the west edge's AXI pins beside VSS, and at x 40 to 50 um, y 110 to 120 um (the router's report binned in 10 um tiles).
+
+Next: ``make signoff`` on main, with these figures as its start: the remaining violations in pair 0's channel and at the west edge, the context select's paths, and shift-mode hold at the cfg chain's scan input.

@@ -2,9 +2,9 @@
 
 Donousa-WLP is the wave launch packer of a GPU shader front end. It gathers work-graph records from eight shader engines and launches them to the wave dispatcher as waves of up to 32 record indices of one node, at 8 records per core cycle (8.5 G records/s at 1.064 GHz). It is built in ASAP7 as two levels: the port partition `wlp_port`, hardened once and placed eight times, and the top `wlp_top` with the launch logic and eight launch-buffer SRAMs.
 
-**Release 1.0 is commit eba4d2f, and its top is not signed off.** From a clean checkout with an empty build folder, `make signoff` ran once (the release run, `runs/release_1_0.rst`): the partition `wlp_port` is signed off, SIGNOFF PASS with 27 groups passed, setup +6.9 ps at SS and hold +9.1 ps, DRC and LVS clean, and `signoff run --release` passes it too. The top `wlp_top` is SIGNOFF FAIL, and so is its `signoff run --release`. Not signed off, each with its row in `signoff/pending`: setup -185.5 ps at SS (`wlp_top:slack:setup/func/SS`), 7,891 routing violations with 1,960 shorts (`wlp_top:routing:rules/*`, `wlp_top:routing:shorts`), 303 LVS shorts (`wlp_top:lvs:shorts`), 23 of 26 DRC rule items (`wlp_top:drc`), clock-pin slew 130.6 ps at TT (`wlp_top:clocks:slew/*`), 110 pins over the slew limit at SS (`wlp_top:electrical:slew/*`); and among the project's own checks the top's utilization 47.4% (`utilization-top`), flat timing (`flat-timing`), SRAM power 6 of 8 banks over 1.8 mW (`sram-power`) and the views check at `launch_ready`, whose slow model is 31.7 ps off the layout's timing with derates (`views-check`). Sign-off's record of figures also failed, since `runs/signoff.csv` still held the previous floorplan's figures; it was recorded from the release build afterwards.
+**Release 1.0 is commit eba4d2f, and its top is not signed off.** From a clean checkout with an empty build folder, `make signoff` ran once (the release run, `runs/release_1_0.rst`): the partition `wlp_port` is signed off, SIGNOFF PASS with 27 groups passed, setup +6.9 ps at SS and hold +9.1 ps, DRC and LVS clean, and `signoff run --release` passes it too. The top `wlp_top` is SIGNOFF FAIL, and so is its `signoff run --release`. Not signed off, each with its row in the release's `signoff/pending`: setup -185.5 ps at SS (`wlp_top:slack:setup/func/SS`), 7,891 routing violations with 1,960 shorts (`wlp_top:routing:rules/*`, `wlp_top:routing:shorts`), 303 LVS shorts (`wlp_top:lvs:shorts`), 23 of 26 DRC rule items (`wlp_top:drc`), clock-pin slew 130.6 ps at TT (`wlp_top:clocks:slew/*`) and 110 pins over the slew limit at SS (`wlp_top:electrical:slew/*`), both of which pass on main's top and have no row on main; and among the project's own checks the top's utilization 47.4% (`utilization-top`), flat timing (`flat-timing`), SRAM power 6 of 8 banks over 1.8 mW (`sram-power`) and the views check at `launch_ready`, whose slow model is 31.7 ps off the layout's timing with derates (`views-check`). Sign-off's record of figures also failed, since `runs/signoff.csv` still held the previous floorplan's figures; it was recorded from the release build afterwards.
 
-Most of the top's router violations lie in the ready queue's region, where each entry's registers stood across the whole queue, because synthesis built each bit's 128-way read mux in its own order and the placer followed it (runs top-band-7 and top-queue-1). Since the release, main builds the read mux in groups of eight entries (commit 53f063c): the same floorplan then routes with 701 violations after six passes against 7,332, with no pin over the slew limit and setup at -64.7 ps on the flow's extraction (run top-queue-2). That top has not been through sign-off, and the release's figures below are those of commit eba4d2f. The routed ECO stage, which took the release's setup from -58.6 ps as routed to -185.5 ps, now leaves a route with more than 500 violations as routed (commit e5e8b13).
+Most of release 1.0's router violations lie in the ready queue's region, where each entry's registers stood across the whole queue, because synthesis built each bit's 128-way read mux in its own order and the placer followed it (runs top-band-7 and top-queue-1). Since the release, main builds the read mux in groups of eight entries (commit 53f063c). On the same floorplan a whole sign-off run on that top (run top-queue-2, built stage by stage, not by `make signoff`) finds 705 routing violations against 7,891, 66 LVS shorts against 303, 14 of 17 DRC rule items failing against 23 of 26, setup -64.7 ps against -185.5 ps, and a new shift-mode hold miss of -8.1 ps at SS (`wlp_top:slack:hold/shift/SS`); the clock-pin and signal slews pass. It is not signed off either, and the targets below are the release's. The routed ECO stage, which took the release's setup from -58.6 ps as routed to -185.5 ps, now leaves a route with more than 500 violations as routed (commit e5e8b13).
 
 ![Release 1.0's top as routed, metal layers M1 to M6 in colour: eight partitions in two rows with their own layouts, the band with the top's logic, four facing pairs of SRAMs and the launch region at the east edge](runs/pictures/release_1_0_layers.png)
 
@@ -16,8 +16,8 @@ Figures name the run in `runs/` that made them; "release" is the release run at 
 
 | target | limit | wlp_port | wlp_top | run |
 |---|---|---|---|---|
-| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -185.5 ps, 1,276 endpoints (release); -58.6 ps as routed before the routed ECO stage, on the flow's extraction (release); -64.7 ps routed with the read mux in groups, flow's extraction (top-queue-2) | release, top-queue-2 |
-| hold slack, SS and FF | 0 ps | +9.1 ps | +0.008 ps in sign-off, both modes (release); flat timing across both levels: shift -14.3 ps at SS and -4.5 ps at FF (release) | release |
+| core_clk setup slack at SS, OCV 5% | 0 ps | +6.9 ps routed, both modes, all corners | -185.5 ps, 1,276 endpoints (release); -58.6 ps as routed before the routed ECO stage, on the flow's extraction (release); -64.7 ps in sign-off with the read mux in groups, 264 endpoints (top-queue-2) | release, top-queue-2 |
+| hold slack, SS and FF | 0 ps | +9.1 ps | +0.008 ps in sign-off, both modes (release); flat timing across both levels: shift -14.3 ps at SS and -4.5 ps at FF (release); -8.1 ps in sign-off, shift mode at SS, with the read mux in groups (top-queue-2) | release, top-queue-2 |
 | launch bound | later of six cycles after a wave completes and one after the wave ahead | n/a | asserted on every wave of every bench run, all pass | release, CI |
 | throughput, workload run | at least 7.99 records per cycle | 8.00 (tested where it stands) | 8.00 | release, CI |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | release, CI |
@@ -32,7 +32,7 @@ Figures name the run in `runs/` that made them; "release" is the release run at 
 | hold buffers | under 8% of cell area | 4.87% | 1.22% | release, own check |
 | static IR drop | 3% in all: 1.0% partition, 1.9% top | 0.176% VDD, 0.163% VSS | 0.925% VDD, 1.050% VSS by sign-off; summed over both levels 1.101% VDD and 1.214% VSS (own check); estimates | release |
 | SRAM power at full rate | 1.8 mW a bank (the IR analysis's figure) | n/a | 1.78 to 1.82 mW a bank, 6 of 8 over, estimate | release, own check |
-| DRC and LVS | clean | clean | 7,891 routing violations (1,960 shorts), 303 LVS shorts, 23 of 26 DRC rule items fail (release); 701 router violations with the read mux in groups, decks not run (top-queue-2) | release, top-queue-2 |
+| DRC and LVS | clean | clean | 7,891 routing violations (1,960 shorts), 303 LVS shorts, 23 of 26 DRC rule items fail (release); 705 routing violations, 66 LVS shorts, 14 of 17 DRC rule items fail with the read mux in groups (top-queue-2) | release, top-queue-2 |
 | sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 groups passed, 7 not applicable; `--release` PASS | SIGNOFF FAIL, 22 groups passed; `--release` FAIL | release |
 
 **RTL freeze.** The RTL was frozen at commit 54d8656. Release 1.0 (commit eba4d2f) carries the RTL of commit 10cd36a, after three changes for closure, and main carries a fourth since the release (commit 53f063c), each with its reason from a report:
@@ -79,11 +79,11 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-Each miss below has its row in `signoff/pending`; the last three items are not sign-off misses.
+Each miss below has its row in `signoff/pending`, except release 1.0's slews, which pass on main's top; the last three items are not sign-off misses.
 
-- The top is not routed clean. The floorplan keeps the tallest band under the 76,700 um2 ceiling (47.4% utilization; at 52% global routing overflowed by 8,620, run top-band-1). Global routing after the tree had no overflow once M6 over the partitions was counted in full and the bank slices and the ready queue's clock cells were spread over the band (runs top-band-6 and top-band-7), but the detailed route left 5,831 violations in run top-band-7 and 7,332 in the release run, about 3,900 of them in the ready queue's region. Three placement attempts at the queue did not remove them: spreading its clock cells (run top-band-7), arranging its registers after global placement as an array or by tiles (run top-queue-1, which showed that synthesis paired the entries of each bit's read mux in its own order), and the wider channel (run top-band-7, the placer diverged). The fourth attempt changes the RTL so that the read mux follows the entries (commit 53f063c, after the release): the detailed route then leaves 701 violations, mostly in pair 0's pin channel (x 180 to 200 um) and at the slot pool, with no pin over the slew limit (run top-queue-2). That top has not been through the routed ECO stage or sign-off; 701 is over the stage's limit of 500.
-- Setup at SS: -185.5 ps on release 1.0's top, from -58.6 ps as routed before its routed ECO stage, whose route of 1,312 nets among held wiring took detours (release run); the stage now leaves a route over its limit as routed (commit e5e8b13). The worst paths run from the contexts' select and lane-enable registers to the SRAMs' write pins through pair 0's and bank 6's channels. With the read mux in groups the routed top is at -64.7 ps on the flow's extraction (run top-queue-2). The slot pool's next-slot loop is packed after global placement (`flow/wlp_top/slot_pool.tcl`), and the launch registers are clocked 36.4 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`, release run).
-- Clock-pin slew at TT: 130.56 ps at the ready queue's entry registers, 863 of 6,787 pins over 60 ps (release run). The entry clock leaves were spread over the band's height while each entry's registers stood across the queue; with the read mux in groups they stay beside their entry's registers (commit 53f063c), not yet through sign-off.
+- The top is not routed clean. The floorplan keeps the tallest band under the 76,700 um2 ceiling (47.4% utilization; at 52% global routing overflowed by 8,620, run top-band-1). Global routing after the tree had no overflow once M6 over the partitions was counted in full and the bank slices and the ready queue's clock cells were spread over the band (runs top-band-6 and top-band-7), but the detailed route left 5,831 violations in run top-band-7 and 7,332 in the release run, about 3,900 of them in the ready queue's region. Three placement attempts at the queue did not remove them: spreading its clock cells (run top-band-7), arranging its registers after global placement as an array or by tiles (run top-queue-1, which showed that synthesis paired the entries of each bit's read mux in its own order), and the wider channel (run top-band-7, the placer diverged). The fourth attempt changes the RTL so that the read mux follows the entries (commit 53f063c, after the release): the detailed route then leaves 701 violations and sign-off's routing check 705, mostly in pair 0's pin channel (x 180 to 200 um) and at the west edge's AXI pins, with 66 LVS shorts and 14 of 17 DRC rule items failing (run top-queue-2). 701 is over the routed ECO stage's limit of 500, so that stage left the route as it stood.
+- Setup at SS: -185.5 ps on release 1.0's top, from -58.6 ps as routed before its routed ECO stage, whose route of 1,312 nets among held wiring took detours (release run); the stage now leaves a route over its limit as routed (commit e5e8b13). The worst paths run from the contexts' select and lane-enable registers to the SRAMs' write pins through pair 0's and bank 6's channels. With the read mux in groups sign-off gives -64.7 ps, from the context select to the slot pool's free-slot registers (264 endpoints), and shift-mode hold misses by 8.1 ps at SS at the cfg chain's first scan input (run top-queue-2). The slot pool's next-slot loop is packed after global placement (`flow/wlp_top/slot_pool.tcl`), and the launch registers are clocked 36.4 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`, release run).
+- Clock-pin slew at TT on release 1.0's top: 130.56 ps at the ready queue's entry registers, 863 of 6,787 pins over 60 ps, and 110 pins over the signal slew limit at SS (release run). With the read mux in groups the entry clock leaves stay beside their entry's registers, and both pass: 40.07 ps at the worst clock pin (run top-queue-2), so main's pending list has no row for them.
 - Flat timing across both levels on release 1.0's layouts: func setup -185.5 ps at SS, shift hold -14.3 ps at SS (3 endpoints) and -4.5 ps at FF (4). The partition views leave out about 38 ps of derate on the record-batch inputs' delay chains.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes, bank 7 at 1.823 mW. The write data still returns to zero in every idle cycle (16 transitions a cycle).
 - The hand-off views' check fails at `launch_ready` (release run): `write_timing_model` leaves out the 5% derates, so the slow model's setup there (-183.2 ps) is 31.7 ps off the layout's with derates (-151.6 ps); without the derates the two agree within 1.1 ps, and the record-batch ports agree within 1.1 ps. The partition views that the top is signed off with have the same gap.
