@@ -204,7 +204,7 @@ What the slow and fast models give at the pins, against the clock at its pin (re
 
 The negative setup and the large hold at the ``core_clk`` and ``cfg_clk`` ports are the clocks' insertion: data is checked at the registers, about 390 ps after the edge at the pin. A chip tree that delivers the pin early by the register mean turns them back into ordinary figures. The record-batch inputs carry the partition's own hold delay, which is why their hold is negative.
 
-The models carry no on-chip variation, because ``write_timing_model`` leaves out the 5% derates that the block is signed off with. On the release run ``make views-check`` finds the slow model's setup at ``launch_ready`` (-183.2 ps) 31.7 ps below the block's own timing of that port with its derates (-151.6 ps), and within 1.1 ps of it without them. At the record-batch ports the two agree within 1.1 ps, since the top's share of those paths is short and the partitions' own models carry no derates either. Until the models carry the derates, add 32 ps to the setup that the slow model gives at ``launch_ready``. The hold figures of the fast model lack the derates in the same way, and no check measures them yet.
+The models carry the block's on-chip variation in their setup and hold checks. ``write_timing_model`` leaves out the 5% derates that the block is signed off with, so ``flow/views/write_model.tcl`` times every input check again with the derates in the same session and writes those values into the model. Timed again without the derates, the checks must agree with ``write_timing_model``'s within 0.5 ps, or the session stops. On the release run the slow model's setup at ``launch_ready`` (-183.2 ps) stood 31.7 ps below the block's own timing of that port with its derates (-151.6 ps). With the checks timed again on the routed top of run top-queue-2, ``make views-check`` finds the model at -131.5 ps against -132.5 ps on the layout, and every record-batch group within 0.1 ps. The delay arcs (clock to output) are left as written, because your own timing applies its derates to them. No check measures the hold figures of the fast model against the layout yet.
 
 Resets
 ------
@@ -244,7 +244,7 @@ Views
    * - ``wlp_top.lef``
      - abstract of the outline with every pin, the supply pins and an obstruction on each layer that holds a shape, written by ``write_abstract_lef``
    * - ``wlp_top_slow.lib``, ``wlp_top_typical.lib``, ``wlp_top_fast.lib``
-     - timing models at SS, TT and FF, each written by ``write_timing_model`` in a session that loads that corner alone, on the routed layout with its parasitics and the partitions' own models, from constraints that set clocks and derates but no driving cell, load or uncertainty
+     - timing models at SS, TT and FF, each written by ``write_timing_model`` in a session that loads that corner alone, on the routed layout with its parasitics and the partitions' own models, from constraints that set clocks and derates but no driving cell, load or uncertainty, with the setup and hold checks timed again with the derates
    * - ``wlp_top.v``
      - netlist without the physical-only cells (taps, fillers and decaps), for timing and simulation
    * - ``wlp_top_physical.v``

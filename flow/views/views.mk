@@ -69,7 +69,7 @@ $(VIEWS_DIR)/$(1)/$(1)_%.lib: $(VIEWS_DIR)/$(1)/$(1)_%.spef $(call content,flow/
 	  $(call content,flow/views/write_model.tcl)
 	$$(call view_session,$(1),write_model.tcl,views_model_$$*,VIEW_CORNER=$$* VIEW_SPEF=$$< \
 	  VIEW_SDC_FILE=$(CURDIR)/flow/views/$(1).sdc VIEW_BLOCK_LIBS='$$(call view_block_libs,$(1),$$*)')
-	$(call view_note,$(1),$$(notdir $$@): write_timing_model at the $$* corner with flow/views/$(1).sdc and $$(notdir $$<))
+	$(call view_note,$(1),$$(notdir $$@): write_timing_model at the $$* corner with flow/views/$(1).sdc and $$(notdir $$<); setup and hold timed again with its derates)
 
 # Write the abstract, both netlists and the pin table in one session
 $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef .v _physical.v _pins.csv) &: $(call view_results,$(1))/6_final.odb \
