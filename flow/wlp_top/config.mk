@@ -92,8 +92,11 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 # trial after run top-band-2).
 export QUEUE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
-# The slot pool's free-slot search is packed after global placement, west of the ready queue
-export SLOT_POOL_DENSITY = 0.45
+# The slot pool's free-slot search is packed after global placement, west of the ready queue. The
+# rest of the band's cells that global placement left in the same square and the repairs' buffers
+# came on top: packed at 0.45, its 5 um tiles held 60 to 78% of cells on the routed top, with 88
+# router violations in one tile and the worst setup path (run top-queue-2).
+export SLOT_POOL_DENSITY = 0.32
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/launch_release.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/keep_cells.tcl
 export SCAN_CHAIN_FIRST = 32
@@ -139,12 +142,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The stage found no antenna violation on this top, and the detailed route stage repairs antennas.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing stops after its sixth pass (the router counts its first as 0), so that a whole
-# make signoff fits a working day. Each pass took 20 to 30 minutes on 11 threads (run top-signoff-5),
-# and the count fell from 20,835 after the first to 5,588 after the second, against 23,858 and
-# 7,657 in run top-signoff-4. The routed database and any violations left go to sign-off as they
-# stand.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing stops after its sixteenth pass (the router counts its first as 0), so that a
+# whole make signoff fits a session. With the read mux in groups the first six passes took 73
+# minutes on 4 threads, and the sixth took 2.5 minutes, from 1,064 violations to 701 (run
+# top-queue-2), still above the routed ECO stage's limit. The routed database and any violations
+# left go to sign-off as they stand.
+export DETAILED_ROUTE_END_ITERATION = 15
+
+# The routed ECO stage's own route runs eight passes a round. Its route of 1,149 nets among held
+# wiring fell only from 3,106 to 2,834 violations in its second pass (run top-queue-2), and the
+# stage keeps the layout as routed when its route leaves as many violations as the router did.
+export ECO_ROUTE_END_ITERATION = 7
 
 # Reports
 export SKIP_REPORT_METRICS = 1

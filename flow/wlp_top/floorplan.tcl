@@ -183,7 +183,18 @@ set west [concat \
   axi_arvalid axi_arready [bus_bits axi_araddr 0 11] \
   axi_rvalid axi_rready [bus_bits axi_rdata 0 31] [bus_bits axi_rresp 0 1] \
   [chain_bits {0 1} {33 36}]]
-place_edge $west M4 0.0 $band_tracks
+
+# Keep the west pins off the rows' rails. The M5 strap pair at the west edge drops a via stack to
+# every rail, and a pin on a rail's M4 track met its enclosure at 0.05 um, which left 60 router
+# violations and shorts to VSS at the edge (run top-queue-2).
+set west_tracks {}
+foreach track [tracks [expr {$band_bottom + 0.5}] [expr {$band_top - 0.5}] 0.012 0.048 1] {
+  set phase [expr {fmod($track - $core_bottom, 0.27)}]
+  if {$phase > 0.075 && $phase < 0.195} {
+    lappend west_tracks $track
+  }
+}
+place_edge $west M4 0.0 $west_tracks
 puts "Pins: [llength $west] pins on the west edge"
 
 # Stop on a port that has no pin

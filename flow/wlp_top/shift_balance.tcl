@@ -279,9 +279,11 @@ for {set port 0} {$port < 8} {incr port} {
   }
 }
 
-# 3. Hold in shift mode, at both corners
+# 3. Hold in shift mode, at both corners. No later stage repairs shift mode, and the routed top
+# missed it by 8.1 ps at the cfg chain's scan input after a repair to 10 ps here (run top-queue-2),
+# so the margin here is 30 ps.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin 30
 
 # Legalize the new buffers
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
