@@ -380,3 +380,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 701
      - 5,062.6
      - ``top_queue_2.rst``
+   * - top-pins-1
+     - wlp_top
+     - d913921
+     - west pins off the rails, slot pool at 0.32, shift hold to 30 ps, sixteen router passes: global route (no overflow, -28.3 ps), detailed route on 8 threads (202 violations), routed extraction in the ECO stage (-81.7 ps); the stage's own route was stopped after one round (909 violations on its nets)
+     - -81.7
+     - -
+     - -9.5
+     - 0
+     - 202
+     - -
+     - ``top_pins_1.rst``
