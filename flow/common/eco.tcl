@@ -374,14 +374,16 @@ for {set round 1} {$round <= 3} {incr round} {
   unset ::env(ECO_ROUTE_NETS)
   lassign [check_routed_nets $routed_odb $routed] count met
   puts "eco: round $round, $count violations on the routed nets, with [llength $met] other nets: $met"
-  if {!$count || ![llength $met]} {
+  if {!$count || ![llength $met] || ($drc_count > 0 && $count >= $drc_count)} {
     break
   }
   foreach name $met {
     dict set routed $name 1
   }
 }
-# Keep the layout as routed when the stage's own route leaves as many violations as the router did
+# Keep the layout as routed when the stage's own route leaves as many violations as the router did.
+# Each further round only adds the nets that its wiring meets: on run top-pins-1's route the first
+# round left 909 violations on 1,189 nets where the router had left 202, and the second took 1,702.
 if {$count >= $drc_count && $count > 0} {
   file copy -force $source_odb $result_odb
   puts "eco: $count violations left on the routed nets, against the router's $drc_count; the layout is left as routed, $source_odb copied to $result_odb"
