@@ -212,8 +212,10 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 global_connect
 
-# Give the trunk wide, spaced wires
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Give the trunk wide, spaced wires on M6 and M7, where it runs. Wide wires on the layers below
+# made 29 of its drops non-rectangular on M5, 87 of the router's violations (run top-pins-1), and
+# none are left with the rule on M6 and M7 alone (run top-pins-2).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

@@ -37,11 +37,14 @@ proc pin_at {name layer x y} {
 }
 
 # Tell whether a coordinate on a layer stays clear of that layer's supply straps. Each pair of
-# straps starts half a strap width before its offset from the core origin.
+# straps starts half a strap width before its offset from the core origin. A wire beside a strap
+# needs 0.072 um from its edge, so a pin's centre keeps 0.1 um: at 0.06 the record-batch wires left
+# the die pins 0.048 um from the M5 straps' ends, 16 router violations at the south edge (run
+# top-pins-1), and none with 0.1 (run top-pins-2).
 proc clear_of_straps {layer position origin} {
   set width $::env(${layer}_STRAP_WIDTH)
   set pair [expr {2 * $width + $::env(${layer}_STRAP_SPACING)}]
-  set clearance 0.06
+  set clearance 0.1
   set phase [expr {fmod($position - $origin - $::env(${layer}_STRAP_OFFSET) + $width / 2.0 + $clearance, \
     $::env(${layer}_STRAP_PITCH))}]
   if {$phase < 0} {
