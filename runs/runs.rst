@@ -391,3 +391,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 202
      - -
      - ``top_pins_1.rst``
+   * - top-pins-2
+     - wlp_top
+     - ae9fb2a
+     - the trunk's rule on M6 and M7, record-batch pins 0.1 um from the M5 straps (and a setup margin of 50 ps, not taken): global route (no overflow, -60.4 ps), detailed route on 4 threads (344 violations: 276 at pair 0's channel ends, 68 at the south strip's strap ends, none on the trunk)
+     - -60.4 (global route)
+     - -
+     - -
+     - 0
+     - 344
+     - -
+     - ``top_pins_2.rst``
