@@ -402,3 +402,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 344
      - -
      - ``top_pins_2.rst``
+   * - top-pins-3
+     - wlp_top
+     - ae9fb2a and a trial change
+     - bank slices spread over the SRAMs' height: global route (no overflow, -77.0 ps); small relief at pair 0's channel ends, not taken
+     - -77.0 (global route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``top_pins_3.rst``

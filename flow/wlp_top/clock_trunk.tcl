@@ -212,10 +212,12 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 global_connect
 
-# Give the trunk wide, spaced wires on M6 and M7, where it runs. Wide wires on the layers below
-# made 29 of its drops non-rectangular on M5, 87 of the router's violations (run top-pins-1), and
-# none are left with the rule on M6 and M7 alone (run top-pins-2).
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# Give the trunk wide, spaced wires. The doubled M5 width makes some of its drops non-rectangular
+# (87 router violations at 29 drops, run top-pins-1). With the rule on M6 and M7 alone none were
+# left, but the placement estimate, which times clock wires as M5, then put the tree's mean 47 ps
+# later, and the launch port's setup at global route fell to -60.4 and -77.0 ps, against -19.6 and
+# -28.3 ps with the rule on every layer (runs top-pins-2, top-pins-3, main-signoff-1, top-pins-1).
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
