@@ -177,8 +177,12 @@ puts "eco: $drc_count violations in [file tail $drc_report], on [dict size $drc_
 # worst slew from 393.7 to 634.9 ps (release run, commit eba4d2f): among the held wiring the
 # routed nets take detours.
 set drc_limit [expr {[env_var_exists_and_non_empty ECO_DRC_LIMIT] ? $::env(ECO_DRC_LIMIT) : 500}]
+# Each copy of a database as the stage's result is dated now, since file copy keeps the source's
+# time cut to the second, which left the result older than the router's database, and make ran the
+# whole stage again (make signoff at commit d913921)
 if {$drc_count > $drc_limit} {
   file copy -force $source_odb $result_odb
+  file mtime $result_odb [clock seconds]
   puts "eco: $drc_count violations are over the stage's limit of $drc_limit; the layout is left as routed, $source_odb copied to $result_odb"
   exit
 }
@@ -303,6 +307,7 @@ puts "eco: [dict size $changed] new or resized cells: [dict keys $changed]"
 # Leave the layout as it is when nothing needs repair
 if {![dict size $changed] && ![dict size $drc_nets]} {
   file copy -force $source_odb $result_odb
+  file mtime $result_odb [clock seconds]
   puts "eco: nothing to repair, $source_odb copied to $result_odb"
   exit
 }
@@ -386,6 +391,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # round left 909 violations on 1,189 nets where the router had left 202, and the second took 1,702.
 if {$count >= $drc_count && $count > 0} {
   file copy -force $source_odb $result_odb
+  file mtime $result_odb [clock seconds]
   puts "eco: $count violations left on the routed nets, against the router's $drc_count; the layout is left as routed, $source_odb copied to $result_odb"
   exit
 }
@@ -393,6 +399,7 @@ if {$count} {
   puts "eco: $count violations left on the routed nets, against the router's $drc_count, see 5_4_eco_check.rpt"
 }
 file copy -force $routed_odb $result_odb
+file mtime $result_odb [clock seconds]
 puts "eco: wrote $result_odb"
 
 # Report the result on its own extracted wiring
