@@ -413,3 +413,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_pins_3.rst``
+   * - main-signoff-1
+     - both
+     - d913921
+     - ``make signoff`` from a clean checkout: partition SIGNOFF PASS (28 groups); top routed (250 router violations after sixteen passes), ECO stage left it as routed, top sign-off run beside: SIGNOFF FAIL, 25 groups passed, 240 routing violations, 9 LVS shorts, 7 of 10 DRC items on the trunk's widths
+     - -58.9
+     - -9,407 (543 endpoints)
+     - -15.0 (shift, SS)
+     - 0
+     - 250
+     - 5,316.5
+     - ``main_signoff_1.rst``
