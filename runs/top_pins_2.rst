@@ -6,7 +6,7 @@ Run top-pins-1 left two classes of router violations that the flow made itself: 
 Results
 -------
 
-The tree's repair measured its mean at 433.8 ps at SS on the placement estimate, against 386.8 ps in run top-pins-1: the estimate times clock wires as M5, and the trunk's M5 segments are now of the layer's own width. The launch registers stood 33.2 ps after the mean. The global route stage ended with no overflow (849,884 units of demand), and its repair at -60.4 ps at ``u_launcher.launch_index[341]`` (-28.3 ps in run top-pins-1 with the 20 ps margin). A higher margin did not help the launch port's paths, so it stays at 20 ps. Run top-pins-3, with the same trunk rule and a 20 ps margin, ended its global route stage at -77.0 ps, and the ``make signoff`` run of commit d913921, with the trunk's rule on every layer, at -19.6 ps: the trunk's narrower M5 moves the placement estimate of the tree, on which the launch registers are scheduled, away from its routed timing. The trunk's rule is therefore back on every layer (commit after ae9fb2a), and its 87 rect-only markers stay open.
+The tree's repair measured its mean at 433.8 ps at SS on the placement estimate, against 386.8 ps in run top-pins-1: the estimate times clock wires as M5, and the trunk's M5 segments are now of the layer's own width. The launch registers stood 33.2 ps after the mean. The global route stage ended with no overflow (849,884 units of demand), and its repair at -60.4 ps at ``u_launcher.launch_index[341]`` (-28.3 ps in run top-pins-1 with the 20 ps margin). A higher margin did not help the launch port's paths, so it stays at 20 ps. Run top-pins-3, with the same trunk rule and a 20 ps margin, ended its global route stage at -77.0 ps, and the ``make signoff`` run of commit d913921, with the trunk's rule on every layer, at -19.6 ps: the trunk's narrower M5 moves the placement estimate of the tree, on which the launch registers are scheduled, away from its routed timing. The trunk's rule is therefore back on every layer (commit 37833f0), and its 87 rect-only markers stay open.
 
 The detailed route took 1 hour 25 minutes on 4 threads:
 

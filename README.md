@@ -87,6 +87,6 @@ Each miss below has its row in `signoff/pending`, except release 1.0's slews, wh
 - Flat timing across both levels on release 1.0's layouts: func setup -185.5 ps at SS, shift hold -14.3 ps at SS (3 endpoints) and -4.5 ps at FF (4). The partition views leave out about 38 ps of derate on the record-batch inputs' delay chains.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes, bank 7 at 1.823 mW. The write data returns to zero in every cycle that a lane position is not written (16 transitions a cycle). A register that holds each bank's data pins between writes was tried on the RTL: every bank then draws 1.647 to 1.699 mW and the bench, design, coverage and mutant groups pass, but it adds 1,554 cells (512 flip-flops) and a mux behind the write mask on every data pin. It was not taken, because the write loop already misses by 41.1 ps at bank 0's `wdata_in` (run top-queue-2) and the new registers would stand in the SRAMs' pin channels, where pair 0's channel holds most of the router's violations. Presenting a fixed lane in place of zero doubles the transitions, since the lanes are loaded every cycle (2.03 to 2.05 mW a bank).
 - The hand-off views' check failed at `launch_ready` on release 1.0 (release run): `write_timing_model` leaves out the 5% derates, so the slow model's setup there (-183.2 ps) was 31.7 ps off the layout's with derates (-151.6 ps). Each model's setup and hold checks are now timed again with the derates (`flow/views/write_model.tcl`, commit ec58ff4), and on run top-queue-2's top the check passes, `launch_ready` within 1.0 ps and the record-batch groups within 0.1 ps. The partition views that the top is laid out and signed off with (`flow/wlp_port/write_views.tcl`) still leave the derates out, about 33 ps at the record-batch inputs.
-- Sign-off's record of figures failed in the release run: `runs/signoff.csv` held the previous floorplan's figures for the top. It was recorded from the release build after the run (`signoff run --record`, only the groups whose figures had moved); a build of main's RTL moves the top's figures again.
+- Sign-off's record of figures failed in the release run: `runs/signoff.csv` held the previous floorplan's figures for the top. It was recorded from the release build after the run (`signoff run --record`, only the groups whose figures had moved), and again from run main-signoff-1's build.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,899 synthesized cells at 16 (release), against about 19,000 planned; both levels place 208,984 cells against about 203,000 (release). Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them.
