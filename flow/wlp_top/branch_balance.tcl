@@ -12,6 +12,12 @@ set balance_tolerance 8
 set balance_rounds 8
 set balance_quantile 0.8
 
+# The SRAMs' write clocks aim later than the other branches. On the routed top the write gates'
+# branches came 22 ps earlier than the placement estimate here, against 7 ps for the registers,
+# and 370 of the 543 endpoints that missed setup at SS were SRAM write pins, by 22 ps at the
+# median (run main-signoff-1). Their hold at FF had 48 ps or more at 95% of the pins there.
+set sram_write_lead 20
+
 # The input pin where a register's branch starts, walking up its clock path: the tap
 # (clock_tap_*), or else the clock gate, or else the leaf buffer
 proc branch_head {iterm level} {
@@ -136,7 +142,7 @@ proc branch_quantile {branches fraction} {
 # the remaining gap takes, so that no branch is pushed past the target by more than half a step.
 proc raise_branches {level fraction} {
   upvar 1 balance_corner corner balance_cell cell balance_tolerance tolerance \
-    balance_rounds rounds added added
+    balance_rounds rounds added added sram_write_lead lead
   set branches [branch_means [sink_latencies $corner] $level]
   set target [branch_quantile $branches $fraction]
   set step 0.0
@@ -151,6 +157,9 @@ proc raise_branches {level fraction} {
     dict for {key value} $branches {
       set own [expr {[dict exists $steps $key] ? [dict get $steps $key] : $step}]
       set gap [expr {$target - [lindex $value 0]}]
+      if {$level eq "branch" && [string match *u_write_gate.icg/CLK $key]} {
+        set gap [expr {$gap + $lead}]
+      }
 
       # Speed up a late gated branch by the next larger gate
       if {$gap < -$tolerance && [string match */CLK $key]} {

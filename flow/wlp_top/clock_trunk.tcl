@@ -217,6 +217,8 @@ global_connect
 # left, but the placement estimate, which times clock wires as M5, then put the tree's mean 47 ps
 # later, and the launch port's setup at global route fell to -60.4 and -77.0 ps, against -19.6 and
 # -28.3 ps with the rule on every layer (runs top-pins-2, top-pins-3, main-signoff-1, top-pins-1).
+# This doubled rule therefore stands for the placement estimates up to the tree's repairs only; the
+# global route stage gives the trunk the rule that it is routed with (global_route_pre.tcl).
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name

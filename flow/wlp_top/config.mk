@@ -62,7 +62,10 @@ export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Supply straps, which the pin placement keeps clear of
+# Supply straps, which the pin placement keeps clear of. The M6 pairs' phase puts the first pair
+# over the south partitions, above their pins: at 1.0 um it lay on the south strip's top edge, so
+# the strip's M5 straps rose to meet it beside the partitions' batch pins, and the router left 69
+# violations there (run main-signoff-1).
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
 export M5_STRAP_PITCH = 5.4
@@ -70,7 +73,7 @@ export M5_STRAP_OFFSET = 0.3
 export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
-export M6_STRAP_OFFSET = 1.0
+export M6_STRAP_OFFSET = 1.6
 
 # Placement. At the platform's density of 0.6 the ready queue packed to 75% in places once its
 # clock gates' trees and the repair were in, and half of the detailed router's violations lay in
@@ -91,6 +94,12 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 # 0.67 once timing-driven placement had added its repair, and the global placer diverged (GPL-0305,
 # trial after run top-band-2).
 export QUEUE_DENSITY = 0.60
+# Timing-driven placement reweights and repairs once, at 64% overflow. Its second round, at 20%,
+# raised the band's target from 0.52 to 0.58 and the queue's to its limit of 0.66, and the placer
+# diverged after it: it went back to its snapshot at 19% overflow in run main-signoff-1, and it
+# stopped on GPL-0305 in two trials on that run's netlist (the M6 pairs' phase moved, and the queue
+# at 0.55, where the band's target rose to 0.63).
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 # The slot pool's free-slot search is packed after global placement, west of the ready queue. The
 # rest of the band's cells that global placement left in the same square and the repairs' buffers
@@ -115,8 +124,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
-# The launch registers are clocked this much after the mean at the slow corner, in ps
-export LAUNCH_CLOCK_OFFSET = 35
+# The launch registers are clocked this much after the mean at the slow corner, in ps. At 35 the
+# routed top's launch_ready paths to them missed setup by 17.6 ps at SS (129 endpoints) while their
+# outputs kept 28.1 ps and their hold at FF 20.9 ps, and the launcher's registers came 8 ps earlier
+# against the mean than this estimate had them (run main-signoff-1).
+export LAUNCH_CLOCK_OFFSET = 52
 export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
 # The shift-mode balance and hold repair after the tree read the shift constraints alone
 export SHIFT_SDC_FILE = $(LEVEL_DIR)/shift.sdc
@@ -142,12 +154,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The stage found no antenna violation on this top, and the detailed route stage repairs antennas.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing stops after its sixteenth pass (the router counts its first as 0), so that a
-# whole make signoff fits a session. With the read mux in groups the first six passes took 73
-# minutes on 4 threads, and the sixth took 2.5 minutes, from 1,064 violations to 701 (run
-# top-queue-2), still above the routed ECO stage's limit. The routed database and any violations
-# left go to sign-off as they stand.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed routing stops after its thirty-first pass (the router counts its first as 0), so that a
+# whole make signoff fits a session. On 14 threads the first two passes took 8 and 7 minutes and each
+# pass from the ninth on about two, and the count still fell at the sixteenth, from 321 to 262 and
+# 250 over the last three (run main-signoff-1). The routed database and any violations left go to
+# sign-off as they stand.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # The routed ECO stage's own route runs eight passes a round. Its route of 1,149 nets among held
 # wiring fell only from 3,106 to 2,834 violations in its second pass (run top-queue-2), and the

@@ -46,3 +46,26 @@ if {[info commands global_route_platform] eq ""} {
     return [global_route_partitions_open [list global_route_platform {*}$args]]
   }
 }
+
+# The clock trunk's routed rule. Up to here the trunk carries doubled widths on every layer, which
+# the placement estimate of the tree was tuned on (clock_trunk.tcl). Those widths are even
+# multiples of each layer's minimum, which the kit's deck forbids (M4.W.3 to M7.W.3, 55 markers),
+# and where a doubled M4 or M5 wire meets a via of its own width the outline bends (M4.AUX.3 to
+# M6.AUX.3, 86 markers), all on the trunk (run main-signoff-1). The routed rule keeps the doubled
+# spacing on every layer and widens M6 and M7 alone, to 0.16 um, the first wide width in the
+# technology's width table for those layers: the trunk's long runs lie on them, and a via's
+# landing stays inside a wire of that width.
+set trunk_rule clock_trunk_routed
+create_ndr -name $trunk_rule -spacing {*2} -width {M6:M7 0.16}
+set trunk_count 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr trunk_count
+  }
+}
+if {$trunk_count == 0} {
+  utl::error FLW 962 "global route: no net carries the clock trunk's rule"
+}
+puts "global route: $trunk_count clock trunk nets take the routed rule $trunk_rule"

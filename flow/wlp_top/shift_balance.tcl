@@ -28,6 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 source $::env(SHIFT_SDC_FILE)
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -228,7 +229,12 @@ puts [format "shift_balance: %d buffers before the cfg_clk root's scan input, co
 # each partition's scan_clk pin then brings its outputs to pass hold too, no further than its batch
 # inputs allow. The batch inputs take no hold buffers, since their functional budget has no room
 # for them. The resets and the se chains' scan inputs take hold buffers in the repair below.
+# The outputs keep 25 ps here. The batch inputs keep 70 ps: u_port7's read 31.4 ps here and -14.6 ps
+# at SS on the routed top, where its scan_clk chain of six buffers along the band's edge came 46 ps
+# later against the top's registers than the placement estimate had it (run main-signoff-1); the
+# east partitions' outputs have over 100 ps to give, and the west ones take delays before their pins.
 set margin 25
+set input_margin 70
 proc port_slack {port pins through} {
   set names [lmap pin $pins { string cat u_port$port/$pin }]
   if {$through} {
@@ -254,7 +260,7 @@ proc worst_batch_input {} {
 set added 0
 set worst [worst_batch_input]
 puts [format "shift_balance: worst batch input hold %.1f ps" $worst]
-while {$worst < $margin && $added < 20} {
+while {$worst < $input_margin && $added < 20} {
   delay_pin $core_input shift_core_root_delay_$added
   delay_pin $cfg_input shift_cfg_root_delay_$added
   incr added
@@ -270,7 +276,7 @@ for {set port 0} {$port < 8} {incr port} {
     set in_slack [port_slack $port $batch_inputs 0]
     puts [format "shift_balance: u_port%d scan_clk, %d buffers: output hold %.1f ps, batch input hold %.1f ps" \
       $port $added $out_slack $in_slack]
-    if {$out_slack >= $margin || $in_slack - $step < $margin || $added >= 30} {
+    if {$out_slack >= $margin || $in_slack - $step < $input_margin || $added >= 30} {
       break
     }
     delay_pin u_port$port/scan_clk shift_port${port}_delay_$added
@@ -284,6 +290,76 @@ for {set port 0} {$port < 8} {incr port} {
 # so the margin here is 30 ps.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 30
+
+# 4. The registers below clock gates. OpenSTA passes no rising edge through a clock gate whose SE is
+# held at 1, so with scan_en held by the shift constraints the registers below the clock gates go
+# untimed in the steps above, while sign-off times them: the ready queue's scan inputs met hold
+# here and missed it at sign-off (run main-signoff-1). scan_en is now left free, which times each
+# scan flop's functional and scan inputs on scan_clk, and the scan inputs (SI) under 10 ps take
+# delay buffers. The functional inputs keep what the functional repairs give them, since a repair
+# of every endpoint here would put shift-mode hold buffers on functional paths. The margin is the
+# functional repairs' own: at 30 ps, 4,036 scan inputs below the clock gates took a buffer (trial
+# on run main-signoff-1's tree), while on the routed top none of them but the one behind scan_in[33]
+# missed hold.
+unset_case_analysis [get_ports scan_en]
+set si_margin 10
+set si_buffers 0
+proc delay_sink {pin name} {
+  global block dbu delay_cell
+  set pin_name [get_full_name $pin]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    # The database keeps the brackets of the flattened names escaped
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 849 "shift_balance: no pin [get_full_name $pin]"
+  }
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location -buffer_name $name \
+    -net_name ${name}_net
+}
+set scan_pins [get_pins -hierarchical */SI]
+puts "shift_balance: [llength $scan_pins] scan input pins"
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -to $scan_pins -slack_max $si_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$path slack] * 1e12 < $si_margin} {
+      delay_sink [$path pin] shift_si_hold_$si_buffers
+      incr si_buffers
+      incr added
+    }
+  }
+  puts "shift_balance: round $round, $added delay buffers at scan inputs under $si_margin ps"
+  if {$added == 0} {
+    break
+  }
+}
+
+# 5. The scan ports. Their input delay counts from the register nearest the scan_clk mean, and a
+# register on a late gated branch reads them later on the routed top than here: scan_in[33] at a
+# ready-queue entry 82 ps after the mean failed hold by 15.0 ps at SS (run main-signoff-1). These
+# wires carry shift data alone, so each scan input's worst sink takes delay buffers up to 70 ps.
+set scan_margin 70
+set scan_buffers 0
+foreach port [get_ports scan_in*] {
+  for {set added 0} {$added < 8} {incr added} {
+    set paths [find_timing_paths -path_delay min -from $port -group_path_count 1]
+    if {[llength $paths] == 0} {
+      utl::error FLW 848 "shift_balance: no shift hold path from [get_full_name $port]"
+    }
+    set path [lindex $paths 0]
+    if {[$path slack] * 1e12 >= $scan_margin} {
+      break
+    }
+    delay_sink [$path pin] shift_scan_hold_${scan_buffers}
+    incr scan_buffers
+  }
+}
+puts "shift_balance: $scan_buffers delay buffers at the scan inputs' sinks"
 
 # Legalize the new buffers
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
