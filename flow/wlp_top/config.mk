@@ -94,11 +94,12 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 # 0.67 once timing-driven placement had added its repair, and the global placer diverged (GPL-0305,
 # trial after run top-band-2).
 export QUEUE_DENSITY = 0.60
-# Timing-driven placement reweights and repairs once, at 64% overflow. Its second round, at 20%,
-# raised the band's target from 0.52 to 0.58 and the queue's to its limit of 0.66, and the placer
-# diverged after it: it went back to its snapshot at 19% overflow in run main-signoff-1, and it
-# stopped on GPL-0305 in two trials on that run's netlist (the M6 pairs' phase moved, and the queue
-# at 0.55, where the band's target rose to 0.63).
+# Timing-driven placement reweights and repairs once, at 64% overflow. With a second round at 20%,
+# which raised the band's target from 0.52 to 0.58 and the queue's to its limit of 0.66, the placer
+# stopped on GPL-0305 (an invalid step) in two trials on run main-signoff-1's netlist (the M6 pairs'
+# phase moved, and the queue at 0.55). With one round it still diverges as the queue's region
+# closes, near 20% overflow, and goes back to its snapshot at 25% (trial), as run main-signoff-1
+# went back to 19%; detailed placement legalizes from there.
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 # The slot pool's free-slot search is packed after global placement, west of the ready queue. The
