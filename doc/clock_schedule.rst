@@ -84,12 +84,12 @@ Balance after the tree
 The tree builder balances each tap and each gated net on its own, so the registers below a gate land later than the ungated ones by the gate's delay, and each tap by the depth of its own tree. The balance step (``flow/wlp_top/branch_balance.tcl``) measures the arrivals at SS on estimated parasitics and adds BUFx2 delay buffers in three passes, measuring again after every round:
 
 #. Taps. Buffers go in front of each tap until the taps' register means meet the latest of them.
-#. Branches. Buffers go in front of each early branch (a clock gate or a leaf buffer) up to the 0.8 quantile of the branch means, weighted by their registers. A gated branch that is more than 8 ps late gets its gate one size larger instead. SRAM clock pins count as sinks like the registers.
+#. Branches. Buffers go in front of each early branch (a clock gate or a leaf buffer) up to the 0.8 quantile of the branch means, weighted by their registers; the SRAMs' write gates aim 20 ps after it (see the scheduled offsets below). A gated branch that is more than 8 ps late gets its gate one size larger instead. SRAM clock pins count as sinks like the registers.
 #. Partitions. Buffers go in front of each partition tap until the pin arrival plus the partition's own insertion reaches the top's register mean. The insertion is read from the partition's slow view, as the mean of its early and late clock-tree-path arcs.
 
 ``cfg_clk`` is then brought to the ``core_clk`` register mean at SS by BUFx4 buffers at its root (``flow/wlp_top/clock_balance.tcl``), because the two clocks exchange data without an exception. Buffers go in while the cfg mean is more than 8 ps ahead.
 
-Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean lies within 5 ps of ``LAUNCH_CLOCK_OFFSET`` (35 ps) after the register mean at SS.
+Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean reaches ``LAUNCH_CLOCK_OFFSET`` (52 ps) less 5 ps after the register mean at SS. Each round adds about 17 ps, so the offset lands on a step.
 
 In run top-signoff-6:
 
@@ -112,10 +112,11 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 ============================================ ============ ========================================================================================================
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
-SRAM ``wclk`` and ``rclk`` (16 pins)         0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.9 to +8.6 ps against the register mean after the repair (release run, estimate).
+SRAM ``rclk`` (8 pins)                       0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.9 to +8.6 ps against the register mean after the repair, with ``wclk`` (release run, estimate).
+SRAM ``wclk`` (8 pins)                       +20 ps       As ``rclk``, aimed 20 ps after the branch target. On the routed top of run main-signoff-1 the write gates' branches came 22 ps earlier than the placement estimate had them, against 7 ps for the registers, and 370 of the 543 endpoints short of setup at SS were SRAM write pins (22 ps at the median); their hold at FF kept 48 ps or more at 95% of the pins.
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 140.7 ps ahead of the register mean after the repair (release run).
 ``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +2.5 ps with 9 buffers after the repair (release run).
-Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). Built: +36.4 ps with 98 leaf buffers and 98 delay buffers before the repair (release run).
+Launch registers (532)                       +52 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). At +35 ps (built +32.3 ps) the routed top's ``launch_ready`` paths missed setup by up to 17.6 ps at SS (135 endpoints), while the outputs kept 28.1 ps at one register and 40.6 ps or more at the others, and hold at FF 20.9 ps (run main-signoff-1). Built at the 35 ps target: +32.3 ps with 96 leaf buffers and 96 delay buffers before the repair (run main-signoff-1).
 ============================================ ============ ========================================================================================================
 
 Built trees

@@ -62,10 +62,8 @@ export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Supply straps, which the pin placement keeps clear of. The M6 pairs' phase puts the first pair
-# over the south partitions, above their pins: at 1.0 um it lay on the south strip's top edge, so
-# the strip's M5 straps rose to meet it beside the partitions' batch pins, and the router left 69
-# violations there (run main-signoff-1).
+# Supply straps, which the pin placement keeps clear of. The global route stage cuts the south
+# strip's M5 straps below the first M6 pair (global_route_pre.tcl).
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
 export M5_STRAP_PITCH = 5.4
@@ -73,7 +71,7 @@ export M5_STRAP_OFFSET = 0.3
 export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
-export M6_STRAP_OFFSET = 1.6
+export M6_STRAP_OFFSET = 1.0
 
 # Placement. At the platform's density of 0.6 the ready queue packed to 75% in places once its
 # clock gates' trees and the repair were in, and half of the detailed router's violations lay in
@@ -94,13 +92,13 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_guides.tcl
 # 0.67 once timing-driven placement had added its repair, and the global placer diverged (GPL-0305,
 # trial after run top-band-2).
 export QUEUE_DENSITY = 0.60
-# Timing-driven placement reweights and repairs once, at 64% overflow. With a second round at 20%,
-# which raised the band's target from 0.52 to 0.58 and the queue's to its limit of 0.66, the placer
-# stopped on GPL-0305 (an invalid step) in two trials on run main-signoff-1's netlist (the M6 pairs'
-# phase moved, and the queue at 0.55). With one round it still diverges as the queue's region
-# closes, near 20% overflow, and goes back to its snapshot at 25% (trial), as run main-signoff-1
-# went back to 19%; detailed placement legalizes from there.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
+# The global placer diverges as the queue's region closes, near 20% overflow, and goes back to its
+# snapshot at 19% (run main-signoff-1); detailed placement legalizes from there. Small changes of
+# the floorplan's inputs tip it over: with the M6 pairs' phase moved by 0.6 um, which moved 125 east
+# pins, it stopped on GPL-0305 (an invalid step), and so it did with the queue at 0.55; with one
+# timing-driven round in place of two it went back to 25% overflow and the tree's repair started
+# from -217 ps in place of -99 ps (trials on run main-signoff-1's netlist). The floorplan and
+# placement settings therefore stay as in run main-signoff-1.
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 # The slot pool's free-slot search is packed after global placement, west of the ready queue. The
 # rest of the band's cells that global placement left in the same square and the repairs' buffers

@@ -55,17 +55,124 @@ if {[info commands global_route_platform] eq ""} {
 # spacing on every layer and widens M6 and M7 alone, to 0.16 um, the first wide width in the
 # technology's width table for those layers: the trunk's long runs lie on them, and a via's
 # landing stays inside a wire of that width.
+# A database that already carries the routed rule (a map of a routed stage) keeps it.
 set trunk_rule clock_trunk_routed
-create_ndr -name $trunk_rule -spacing {*2} -width {M6:M7 0.16}
-set trunk_count 0
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    assign_ndr -ndr $trunk_rule -net [$net getName]
-    incr trunk_count
+if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
+  create_ndr -name $trunk_rule -spacing {*2} -width {M6:M7 0.16}
+  set trunk_count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      assign_ndr -ndr $trunk_rule -net [$net getName]
+      incr trunk_count
+    }
   }
+  if {$trunk_count == 0} {
+    utl::error FLW 962 "global route: no net carries the clock trunk's rule"
+  }
+  puts "global route: $trunk_count clock trunk nets take the routed rule $trunk_rule"
+} else {
+  puts "global route: the clock trunk already has the routed rule $trunk_rule"
 }
-if {$trunk_count == 0} {
-  utl::error FLW 962 "global route: no net carries the clock trunk's rule"
+
+# The port strips' M5 straps. In the south strip the first M6 pair of the regular phase lies on the
+# strip's top edge, and the strip's M5 VSS straps rose to it beside the partitions' batch pins: the
+# router left 69 violations there, M5 spacing and shorts at the straps' ends and M6 spacing between
+# the pair's straps (run main-signoff-1). The strip's rails reach M6 through the strip's own pair,
+# and the pair on the edge reaches M7 over the partitions, so the vias from the strip's M5 straps
+# to any M6 strap that runs on past the strip go, and each such M5 strap ends at its last via.
+# Moving the pairs' phase instead moved the east pins and tipped the global placer over (see
+# QUEUE_DENSITY in config.mk). The floorplan and placement do not see this change.
+proc strip_straps_cut {} {
+  set block [ord::get_db_block]
+  if {[odb::dbBoolProperty_find $block strip_straps_cut] ne "NULL"} {
+    puts "global route: the port strips' M5 straps are already cut"
+    return
+  }
+  set tech [[ord::get_db] getTech]
+  set m5 [$tech findLayer M5]
+  set m6 [$tech findLayer M6]
+  set core [$block getCoreArea]
+  set south_top [$core yMax]
+  set north_bottom [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wlp_port"} {
+      set box [$inst getBBox]
+      set south_top [expr {min($south_top, [$box yMin])}]
+      set north_bottom [expr {max($north_bottom, [$box yMax])}]
+    }
+  }
+  set strips [list [list [$core yMin] $south_top] [list $north_bottom [$core yMax]]]
+  set removed 0
+  set cut 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      # M6 straps that run on past a strip, and the strip's M5 straps and vias
+      set long_m6 {}
+      set m5_boxes {}
+      set vias {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+        } elseif {[$box getTechLayer] eq $m6} {
+          foreach strip $strips {
+            lassign $strip low high
+            if {[$box yMin] < $high && [$box yMax] > $low && ([$box yMin] < $low || [$box yMax] > $high)} {
+              lappend long_m6 $box
+            }
+          }
+        } elseif {[$box getTechLayer] eq $m5} {
+          foreach strip $strips {
+            lassign $strip low high
+            if {[$box yMin] >= $low && [$box yMax] <= $high} {
+              lappend m5_boxes [list $box $low $high]
+            }
+          }
+        }
+      }
+      foreach item $m5_boxes {
+        lassign $item strap low high
+        set kept_top ""
+        set kept_bottom ""
+        foreach via $vias {
+          if {[$via xMin] < [$strap xMin] || [$via xMax] > [$strap xMax] ||
+              [$via yMin] < [$strap yMin] || [$via yMax] > [$strap yMax]} {
+            continue
+          }
+          set via_master [$via getTechVia]
+          if {$via_master eq "NULL"} {
+            set via_master [$via getBlockVia]
+          }
+          set onto_long 0
+          if {[$via_master getTopLayer] eq $m6} {
+            foreach m6_box $long_m6 {
+              if {[$via yMin] < [$m6_box yMax] && [$via yMax] > [$m6_box yMin]} {
+                set onto_long 1
+              }
+            }
+          }
+          if {$onto_long} {
+            odb::dbSBox_destroy $via
+            incr removed
+          } else {
+            set kept_top [expr {$kept_top eq "" ? [$via yMax] : max($kept_top, [$via yMax])}]
+            set kept_bottom [expr {$kept_bottom eq "" ? [$via yMin] : min($kept_bottom, [$via yMin])}]
+          }
+        }
+        if {$kept_top ne "" && ($kept_top < [$strap yMax] || $kept_bottom > [$strap yMin])} {
+          odb::dbSBox_create $swire $m5 [$strap xMin] [expr {max($kept_bottom, [$strap yMin])}] \
+            [$strap xMax] [expr {min($kept_top, [$strap yMax])}] [$strap getWireShapeType]
+          odb::dbSBox_destroy $strap
+          incr cut
+        }
+      }
+    }
+  }
+  if {$removed == 0} {
+    utl::error FLW 963 "global route: no port strip via onto a long M6 strap found"
+  }
+  odb::dbBoolProperty_create $block strip_straps_cut 1
+  puts "global route: $removed port strip vias to M6 straps beyond the strips removed, $cut M5 straps cut to their last via"
 }
-puts "global route: $trunk_count clock trunk nets take the routed rule $trunk_rule"
+strip_straps_cut
