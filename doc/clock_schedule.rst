@@ -89,7 +89,7 @@ The tree builder balances each tap and each gated net on its own, so the registe
 
 ``cfg_clk`` is then brought to the ``core_clk`` register mean at SS by BUFx4 buffers at its root (``flow/wlp_top/clock_balance.tcl``), because the two clocks exchange data without an exception. Buffers go in while the cfg mean is more than 8 ps ahead.
 
-Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean reaches ``LAUNCH_CLOCK_OFFSET`` (52 ps) less 5 ps after the register mean at SS. Each round adds about 17 ps, so the offset lands on a step.
+Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean reaches ``LAUNCH_CLOCK_OFFSET`` (35 ps) less 5 ps after the register mean at SS. Each round adds about 17 ps, so the offset lands on a step.
 
 In run top-signoff-6:
 
@@ -116,7 +116,7 @@ SRAM ``rclk`` (8 pins)                       0 ps target  Each pin hangs on its 
 SRAM ``wclk`` (8 pins)                       +20 ps       As ``rclk``, aimed 20 ps after the branch target. On the routed top of run main-signoff-1 the write gates' branches came 22 ps earlier than the placement estimate had them, against 7 ps for the registers, and 370 of the 543 endpoints short of setup at SS were SRAM write pins (22 ps at the median); their hold at FF kept 48 ps or more at 95% of the pins.
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 140.7 ps ahead of the register mean after the repair (release run).
 ``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +2.5 ps with 9 buffers after the repair (release run).
-Launch registers (532)                       +52 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). At +35 ps (built +32.3 ps) the routed top's ``launch_ready`` paths missed setup by up to 17.6 ps at SS (135 endpoints), while the outputs kept 28.1 ps at one register and 40.6 ps or more at the others, and hold at FF 20.9 ps (run main-signoff-1). Built at the 35 ps target: +32.3 ps with 96 leaf buffers and 96 delay buffers before the repair (run main-signoff-1).
+Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). At +35 ps (built +32.3 ps) the routed top's ``launch_ready`` paths still missed setup by up to 17.6 ps at SS (135 endpoints), with hold at FF at 20.9 ps (run main-signoff-1). One buffer step later (+61.7 ps built, 52 ps asked) hold at FF from ``launch_ready`` fell to -15.9 ps on the placement estimate, and the hold repair's buffers on ``launch_ready`` cost its setup more than the step gave (trial top-cut-1), so the offset stays at 35 ps and the setup miss stays open.
 ============================================ ============ ========================================================================================================
 
 Built trees

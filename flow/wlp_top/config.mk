@@ -123,11 +123,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
-# The launch registers are clocked this much after the mean at the slow corner, in ps. At 35 the
-# routed top's launch_ready paths to them missed setup by 17.6 ps at SS (129 endpoints) while their
-# outputs kept 28.1 ps and their hold at FF 20.9 ps, and the launcher's registers came 8 ps earlier
-# against the mean than this estimate had them (run main-signoff-1).
-export LAUNCH_CLOCK_OFFSET = 52
+# The launch registers are clocked this much after the mean at the slow corner, in ps. At 35 (built
+# +32.3 ps) the routed top's launch_ready paths to them missed setup by up to 17.6 ps at SS (135
+# endpoints), while hold at FF kept 20.9 ps (run main-signoff-1). At 52 the schedule landed at
+# +61.7 ps, one buffer step further, and hold at FF from launch_ready to launch_node_id fell to
+# -15.9 ps on the placement estimate; the shift step's hold repair then put buffers on launch_ready's
+# fanout and setup there fell from +13.1 to -100.1 ps, and the global route stage began at -152 ps
+# (trial on main's floorplan). launch_ready's paths have no window that a clock offset alone reaches.
+export LAUNCH_CLOCK_OFFSET = 35
 export TIMING_SDC_FILE = $(LEVEL_DIR)/func.sdc
 # The shift-mode balance and hold repair after the tree read the shift constraints alone
 export SHIFT_SDC_FILE = $(LEVEL_DIR)/shift.sdc
