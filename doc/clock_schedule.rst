@@ -89,7 +89,7 @@ The tree builder balances each tap and each gated net on its own, so the registe
 
 ``cfg_clk`` is then brought to the ``core_clk`` register mean at SS by BUFx4 buffers at its root (``flow/wlp_top/clock_balance.tcl``), because the two clocks exchange data without an exception. Buffers go in while the cfg mean is more than 8 ps ahead.
 
-Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer until their mean reaches ``LAUNCH_CLOCK_OFFSET`` (35 ps) less 5 ps after the register mean at SS. Each round adds about 17 ps, so the offset lands on a step.
+Last, the launch registers are scheduled late (``flow/wlp_top/launch_schedule.tcl``). The launch registers of each leaf move onto a BUFx4f of their own at their centre, and one BUFx2 at a time goes in front of every such buffer while that brings their mean nearer ``LAUNCH_CLOCK_OFFSET`` (35 ps) after the register mean at SS. Each round adds about 17 ps, so the offset lands on the nearer of the two steps around it.
 
 In run top-signoff-6:
 

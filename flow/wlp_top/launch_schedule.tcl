@@ -82,12 +82,18 @@ puts [format "launch_schedule: %d launch registers on %d leaf buffers at %.1f ps
   [tcl::mathop::+ {*}[lmap registers [dict values $leaves] {llength $registers}]] [llength $heads] \
   $launch_mean $mean $::env(LAUNCH_CLOCK_OFFSET)]
 
-# Delay the leaf buffers together until the offset is reached
+# Delay the leaf buffers together until the offset is reached, to the nearer of the two steps
+# around it. Each round adds one buffer's delay, about 17 ps, and the rule that stopped within 5 ps
+# below the offset took a top whose first round ended at 29.6 ps, 0.4 ps short, to 45.6 ps
+# (trial top-cut-2 at a 35 ps offset), two thirds of the way to the 61.7 ps at which hold at FF
+# from launch_ready stood at -15.9 ps (trial top-cut-1).
 set added 0
+set launch_step 16.0
 for {set round 0} {$round < $launch_rounds} {incr round} {
-  if {$launch_mean - $mean >= $::env(LAUNCH_CLOCK_OFFSET) - 5} {
+  if {$launch_mean - $mean >= $::env(LAUNCH_CLOCK_OFFSET) - $launch_step / 2} {
     break
   }
+  set before [expr {$launch_mean - $mean}]
   foreach buffer $heads {
     set input [$buffer findITerm A]
     set net [$input getNet]
@@ -99,6 +105,7 @@ for {set round 0} {$round < $launch_rounds} {incr round} {
   estimate_parasitics -placement
   lassign [launch_means $launch_corner] launch_mean mean
   puts [format "launch_schedule: round %d, launch registers at %.1f ps, mean %.1f ps" $round $launch_mean $mean]
+  set launch_step [expr {max(1.0, $launch_mean - $mean - $before)}]
 }
 global_connect
 puts [format "launch_schedule: %d delay buffers, launch registers %.1f ps after the mean" $added \
