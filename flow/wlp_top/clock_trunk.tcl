@@ -212,14 +212,17 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 global_connect
 
-# Give the trunk wide, spaced wires. The doubled M5 width makes some of its drops non-rectangular
-# (87 router violations at 29 drops, run top-pins-1). With the rule on M6 and M7 alone none were
-# left, but the placement estimate, which times clock wires as M5, then put the tree's mean 47 ps
-# later, and the launch port's setup at global route fell to -60.4 and -77.0 ps, against -19.6 and
-# -28.3 ps with the rule on every layer (runs top-pins-2, top-pins-3, main-signoff-1, top-pins-1).
-# This doubled rule therefore stands for the placement estimates up to the tree's repairs only; the
-# global route stage gives the trunk the rule that it is routed with (global_route_pre.tcl).
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Give the trunk wide, spaced wires, at widths from the technology's width table: 0.12 um on M4
+# and M5 and 0.16 um on M6 and M7, five times each layer's minimum, with double spacing on every
+# layer. The doubled widths used before are even multiples of the minimum, which the kit's deck
+# forbids (M4.W.3 to M7.W.3, 55 markers), and the doubled wires bent where they met the vias'
+# landings (M4.AUX.3 to M6.AUX.3, 86 markers, run main-signoff-1); a landing is 0.054 um long and
+# stays inside the end of a wire of five times the minimum width. The placement estimate times clock wires as M5 at the rule's width, so the rule
+# has to hold on the layers that the global router gives the trunk, mostly M4 and M5 (420 and
+# 247 um of its guides against 182 um on M6): with wide M6 and M7 alone those ran at their minimum
+# width, and the global route stage began at -191.6 ps against -98.7 ps (trial top-cut-2, run
+# main-signoff-1), as in runs top-pins-2 and top-pins-3.
+create_ndr -name clock_trunk -spacing {*2} -width {M4:M5 0.12 M6:M7 0.16}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

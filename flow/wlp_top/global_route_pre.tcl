@@ -47,34 +47,6 @@ if {[info commands global_route_platform] eq ""} {
   }
 }
 
-# The clock trunk's routed rule. Up to here the trunk carries doubled widths on every layer, which
-# the placement estimate of the tree was tuned on (clock_trunk.tcl). Those widths are even
-# multiples of each layer's minimum, which the kit's deck forbids (M4.W.3 to M7.W.3, 55 markers),
-# and where a doubled M4 or M5 wire meets a via of its own width the outline bends (M4.AUX.3 to
-# M6.AUX.3, 86 markers), all on the trunk (run main-signoff-1). The routed rule keeps the doubled
-# spacing on every layer and widens M6 and M7 alone, to 0.16 um, the first wide width in the
-# technology's width table for those layers: the trunk's long runs lie on them, and a via's
-# landing stays inside a wire of that width.
-# A database that already carries the routed rule (a map of a routed stage) keeps it.
-set trunk_rule clock_trunk_routed
-if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
-  create_ndr -name $trunk_rule -spacing {*2} -width {M6:M7 0.16}
-  set trunk_count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      assign_ndr -ndr $trunk_rule -net [$net getName]
-      incr trunk_count
-    }
-  }
-  if {$trunk_count == 0} {
-    utl::error FLW 962 "global route: no net carries the clock trunk's rule"
-  }
-  puts "global route: $trunk_count clock trunk nets take the routed rule $trunk_rule"
-} else {
-  puts "global route: the clock trunk already has the routed rule $trunk_rule"
-}
-
 # The port strips' M5 straps. In the south strip the first M6 pair of the regular phase lies on the
 # strip's top edge, and the strip's M5 VSS straps rose to it beside the partitions' batch pins: the
 # router left 69 violations there, M5 spacing and shorts at the straps' ends and M6 spacing between
