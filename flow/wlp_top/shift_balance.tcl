@@ -26,6 +26,14 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Clock wires as the tree's stage estimates them. Without this the step timed them at the
+# platform's clock wire resistance, 2.7 times M5's, and its latencies were not the tree's.
+source [file join [file dirname [info script]] .. common clock_wire.tcl]
+
+# Estimate the wires before the constraints are read: the ports' delays count from the register
+# nearest the mean arrival, which is chosen as they are read, and without wires it was chosen on
+# the cells' delays alone.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SHIFT_SDC_FILE)
 
@@ -287,9 +295,21 @@ for {set port 0} {$port < 8} {incr port} {
 
 # 3. Hold in shift mode, at both corners. No later stage repairs shift mode, and the routed top
 # missed it by 8.1 ps at the cfg chain's scan input after a repair to 10 ps here (run top-queue-2),
-# so the margin here is 30 ps.
+# so the margin here is 30 ps, but for the registers' functional inputs and the SRAMs' pins. Their
+# hold is checked in shift mode too, and their paths are functional ones, whose setup this step
+# does not see: at 30 ps the repair's buffers on launch_ready's fanout took setup at the launch
+# registers from +11.4 to -64.8 ps on the placement estimate (run main-signoff-1's tree), and the
+# global route stage began at -98.7 ps there. Those pins take the functional repairs' own 10 ps:
+# on the same tree, with the clock wires and the reference register as above, setup there then
+# stood at -13.6 ps after this step (trial shift-gated-4).
+set functional_pins [concat [get_pins -hierarchical */D] \
+  [get_pins -of_objects [get_cells -hierarchical *.u_ram] -filter "direction == input"]]
+puts "shift_balance: [llength $functional_pins] functional register inputs and SRAM pins"
 estimate_parasitics -placement
+set_false_path -hold -to $functional_pins
 repair_timing -hold -hold_margin 30
+unset_path_exceptions -hold -to $functional_pins
+repair_timing -hold -hold_margin 10
 
 # 4. The registers below clock gates. OpenSTA passes no rising edge through a clock gate whose SE is
 # held at 1, so with scan_en held by the shift constraints the registers below the clock gates go
