@@ -212,17 +212,14 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 global_connect
 
-# Give the trunk wide, spaced wires, at widths from the technology's width table: 0.12 um on M4
-# and M5 and 0.16 um on M6 and M7, five times each layer's minimum, with double spacing on every
-# layer. The doubled widths used before are even multiples of the minimum, which the kit's deck
-# forbids (M4.W.3 to M7.W.3, 55 markers), and the doubled wires bent where they met the vias'
-# landings (M4.AUX.3 to M6.AUX.3, 86 markers, run main-signoff-1); a landing is 0.054 um long and
-# stays inside the end of a wire of five times the minimum width. The placement estimate times clock wires as M5 at the rule's width, so the rule
-# has to hold on the layers that the global router gives the trunk, mostly M4 and M5 (420 and
-# 247 um of its guides against 182 um on M6): with wide M6 and M7 alone those ran at their minimum
-# width, and the global route stage began at -191.6 ps against -98.7 ps (trial top-cut-2, run
-# main-signoff-1), as in runs top-pins-2 and top-pins-3.
-create_ndr -name clock_trunk -spacing {*2} -width {M4:M5 0.12 M6:M7 0.16}
+# Give the trunk wide, spaced wires. Up to the tree's repairs this rule doubles every layer's
+# width, as the placement estimate of the tree was tuned on; the global route stage gives the trunk
+# the rule that it is routed with, at widths from the technology's width table
+# (global_route_pre.tcl). With that rule from here on, the estimate put the register mean at
+# 437 ps against 398 ps, the tree's balance and schedule moved with it, and the global route stage
+# began at -220.3 ps (trial top-cut-3); with the doubled rule here it began at -86.1 ps (trial
+# top-cut-4).
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
