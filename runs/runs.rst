@@ -424,3 +424,91 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 250
      - 5,316.5
      - ``main_signoff_1.rst``
+   * - shift-gated-4
+     - wlp_top
+     - 1e332f2 (shift step) on run main-signoff-1's tree
+     - shift step only: functional inputs and SRAM pins repaired to 10 ps, scan inputs to 30 ps, gated registers timed; setup at the launch registers after the step -13.6 ps (-64.8 ps with the old step)
+     - -13.6 (launch registers, placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-phase-1
+     - wlp_top
+     - efee93a
+     - M6 pairs' phase at 1.6 um: global placement stopped on GPL-0305
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-phase-2
+     - wlp_top
+     - efee93a and a trial change
+     - and the queue's region at 0.55: global placement stopped on GPL-0305
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-phase-3
+     - wlp_top
+     - 7dfc64e
+     - one timing-driven round: placer back to its snapshot at 25% overflow, the tree's repair from -217.3 ps; not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-cut-1
+     - wlp_top
+     - 88f4b98
+     - launch offset 52 ps (built 61.7 ps): hold at FF from launch_ready -15.9 ps, the shift step's buffers took setup there to -100.1 ps; offset back to 35 ps
+     - -152.2 (global route start)
+     - -
+     - -15.9 (placement)
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-cut-2
+     - wlp_top
+     - fb552d4
+     - trunk routed wide on M6 and M7 only: the router ran it on M4 and M5 at minimum width
+     - -55.9 (global route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-cut-3
+     - wlp_top
+     - 08a9b4f
+     - trunk rule of 0.12/0.16 um from the tree on: register mean 437 ps against 398 ps; not taken
+     - -65.3 (global route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cut_1.rst``
+   * - top-cut-4
+     - wlp_top
+     - 673a6c3
+     - doubled trunk rule for the tree, 0.12/0.16 um routed, shift step of shift-gated-4: no overflow, repair to -11.8 ps; taken
+     - -11.8 (global route)
+     - -546 (endpoints)
+     - -
+     - 0
+     - -
+     - -
+     - ``top_cut_1.rst``
