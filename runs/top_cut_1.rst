@@ -42,4 +42,6 @@ This is the flow of commit 673a6c3, with which ``make signoff`` of run main-sign
 What was not run
 ----------------
 
-None of these trials was routed in detail or signed off; their figures are the flow's own estimates at placement and global route. The congestion map of top-cut-4's global route was not drawn.
+None of these trials was routed in detail or signed off; their figures are the flow's own estimates at placement and global route.
+
+The congestion map of top-cut-4's global route, ``runs/pictures/top_cut_4_congestion.png`` (``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py``; M2, M4, M6 and M7 from the top, blue at 0%, red at 100% of a cell's capacity), comes from the map script's own global route of that database, 5 rounds: 852,222 units of demand, 568,991 um of wire and no overflow on any layer. The partitions read as full on M2 to M5, which they block; M6 is busiest over the SRAM block and the band beside it.
