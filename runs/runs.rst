@@ -512,3 +512,14 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - -
      - -
      - ``top_cut_1.rst``
+   * - main-signoff-2
+     - both
+     - 673a6c3 (partition from 88f4b98 on, see record)
+     - ``make signoff`` in a clean clone, the top from the tree on started again at 673a6c3: partition SIGNOFF PASS (28 groups); top SIGNOFF FAIL, 24 groups passed, 20 routing violations, 1 LVS short, 3 of 6 DRC items (die-edge via stacks, trunk taps, pair 0's channel)
+     - -108.7
+     - -41,490 (1,192 endpoints)
+     - -39.1 (func, FF); -46.4 (shift, FF)
+     - 0
+     - 20
+     - 5,297.1
+     - ``main_signoff_2.rst``

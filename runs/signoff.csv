@@ -14,16 +14,16 @@ wlp_port,synth_cells,20213
 wlp_port,timed_endpoints,21722
 wlp_port,wire_length_um,119070
 wlp_top,bench_records_per_cycle,8
-wlp_top,cell_area_um2,5316.48
+wlp_top,cell_area_um2,5297.13
 wlp_top,core_area_um2,75731.4
 wlp_top,die_area_um2,75915
 wlp_top,excepted_endpoints,40
 wlp_top,exceptions,8
-wlp_top,hold_slack_ns,-0.014969
+wlp_top,hold_slack_ns,-0.046417
 wlp_top,max_delays_ns,0.8
 wlp_top,period_ns,0.94
 wlp_top,power_mw,104.85
-wlp_top,setup_slack_ns,-0.058905
+wlp_top,setup_slack_ns,-0.108654
 wlp_top,synth_cells,25976
 wlp_top,timed_endpoints,35296
-wlp_top,wire_length_um,493367
+wlp_top,wire_length_um,495872
