@@ -163,13 +163,13 @@ Planned sizes against those measured on release 1.0's build (release run, commit
      - 84.672 x 88.560 um (7,498.6 um2), 52.5% utilization
    * - Top cells
      - about 19,000, about 5,500 of them flip-flops
-     - 25,899 synthesized at ``NODE_CONTEXTS`` 16, 32,408 placed, 6,787 flip-flops (25,976 synthesized and 34,514 placed on main at commit d913921, run main-signoff-1)
+     - 25,899 synthesized at ``NODE_CONTEXTS`` 16, 32,408 placed, 6,787 flip-flops (25,976 synthesized and 34,514 placed on main at commit d913921, run main-signoff-1; 34,119 placed at commit 673a6c3, run main-signoff-2)
    * - Top cell area
      - about 3,000 um2
-     - 5,231.5 um2, with 2,247.2 um2 of SRAM (5,316.5 um2 in run main-signoff-1)
+     - 5,231.5 um2, with 2,247.2 um2 of SRAM (5,316.5 um2 in run main-signoff-1, 5,297.1 um2 in run main-signoff-2)
    * - Placed cells over both levels
      - about 203,000
-     - 208,984 (211,090 in run main-signoff-1)
+     - 208,984 (211,090 in run main-signoff-1, 210,695 in run main-signoff-2)
    * - Band
      - about 38 um
      - 43.470 um, the tallest under the die ceiling
