@@ -113,7 +113,7 @@ Every scheduled offset stays under 120 ps. Registers that are not listed here ar
 Sinks                                        Offset       Reason
 ============================================ ============ ========================================================================================================
 SRAM ``rclk`` (8 pins)                       0 ps target  Each pin hangs on its own ICGx5 beside the SRAM and counts as a sink in the branch balance, so it lands at the register mean. The gate's delay is part of the balanced arrival, and the gate checks its enable that much before the pin. Built: -2.9 to +8.6 ps against the register mean after the repair, with ``wclk`` (release run, estimate).
-SRAM ``wclk`` (8 pins)                       +20 ps       As ``rclk``, aimed 20 ps after the branch target. On the routed top of run main-signoff-1 the write gates' branches came 22 ps earlier than the placement estimate had them, against 7 ps for the registers, and 370 of the 543 endpoints short of setup at SS were SRAM write pins (22 ps at the median); their hold at FF kept 48 ps or more at 95% of the pins. Built: 408.8 to 409.8 ps at SS against a register mean of 391.1 ps after the branch balance (run main-signoff-2, estimate); on the routed top the core_clk mean came to 435.0 ps, since the trunk is routed wider than the estimate takes it, and 592 SRAM pins missed setup.
+SRAM ``wclk`` (8 pins)                       +20 ps       As ``rclk``, aimed 20 ps after the branch target. On the routed top of run main-signoff-1 the write gates' branches came 22 ps earlier than the placement estimate had them, against 7 ps for the registers, and 370 of the 543 endpoints short of setup at SS were SRAM write pins (22 ps at the median); their hold at FF kept 48 ps or more at 95% of the pins. Built: 408.2 to 411.6 ps at SS against a register mean of 391.1 ps after the branch balance (run main-signoff-2, estimate); on the routed top the core_clk mean came to 435.0 ps, since the trunk is routed wider than the estimate takes it, and 592 SRAM pins missed setup.
 Partition ``core_clk`` pins (8)              early        Early by the partition's own insertion, so that the partition's registers meet the top's mean arrival. This is not an offset of any register. Built: 137.6 to 140.7 ps ahead of the register mean after the repair (release run).
 ``cfg_clk`` registers                        0 ps target  Balanced to ``core_clk`` by buffers at the cfg root, because the two clocks exchange data without an exception. Built: +2.5 ps with 9 buffers after the repair (release run).
 Launch registers (532)                       +35 ps       ``launch_ready`` reaches their load enable through a fanout of about 540, and its input delay counts from the late arrival of a register at the mean while they capture on their early arrival. At the mean they missed setup by up to 30 ps after the tree's repair, with their outputs at +80 ps or more and their hold at FF at +30 ps (run top-band-4). At +35 ps (built +32.3 ps) the routed top's ``launch_ready`` paths still missed setup by up to 17.6 ps at SS (135 endpoints), with hold at FF at 20.9 ps (run main-signoff-1). One buffer step later (+61.7 ps built, 52 ps asked) hold at FF from ``launch_ready`` fell to -15.9 ps on the placement estimate, and the hold repair's buffers on ``launch_ready`` cost its setup more than the step gave (trial top-cut-1), so the offset stays at 35 ps and the setup miss stays open.

@@ -28,7 +28,7 @@ Top
 
 The placer diverged as the queue's region closed and went back to its snapshot at 19.3% overflow, as in trials top-cut-1 to 4. Before detailed placement the wire length was 396,106.2 um here against 396,085.4 um in those trials, on the same netlist, views and thread count, and the trees then differed: 101 launch leaf buffers here against 104, the launch registers at +32.9 ps against +29.6 ps. The flow does not repeat exactly between the two work folders; the cause was not found.
 
-- Tree stage: register mean 391.1 ps at SS (estimate), SRAM write clocks 408.8 to 409.8 ps, repair to +20.1 ps setup.
+- Tree stage: register mean 391.1 ps at SS (estimate), SRAM write clocks 408.2 to 411.6 ps, repair to +20.1 ps setup.
 - Shift step: five delay buffers before both roots' scan inputs for the batch inputs' 70 ps (worst -4.9 ps before), 2,921 hold buffers at 30 ps and 71 at 10 ps on the functional inputs and SRAM pins, 5 at the scan inputs below clock gates and 48 at the scan ports' sinks.
 - Global route stage: no overflow (847,001 units of demand), 565,176 um of wire; the repair began at -115.4 ps and ended at -43.3 ps at ``u_launcher.launch_index[7]``, 680 endpoints, against -11.8 ps in trial top-cut-4. The south strip's cut removed 61 vias, and the trunk's 13 nets took the routed rule.
 - Detailed route, thirty-one passes on 14 threads:
