@@ -84,9 +84,9 @@ Each miss below has its row in `signoff/pending`, except release 1.0's slews, wh
 - The top is not routed clean. The floorplan keeps the tallest band under the 76,700 um2 ceiling (47.4% utilization; at 52% global routing overflowed by 8,620, run top-band-1). Global routing after the tree had no overflow once M6 over the partitions was counted in full and the bank slices and the ready queue's clock cells were spread over the band (runs top-band-6 and top-band-7), but the detailed route left 5,831 violations in run top-band-7 and 7,332 in the release run, about 3,900 of them in the ready queue's region. Three placement attempts at the queue did not remove them: spreading its clock cells (run top-band-7), arranging its registers after global placement as an array or by tiles (run top-queue-1, which showed that synthesis paired the entries of each bit's read mux in its own order), and the wider channel (run top-band-7, the placer diverged). The fourth attempt changes the RTL so that the read mux follows the entries (commit 53f063c, after the release): the detailed route then leaves 701 violations and sign-off's routing check 705, mostly in pair 0's pin channel (x 180 to 200 um) and at the west edge's AXI pins, with 66 LVS shorts and 14 of 17 DRC rule items failing (run top-queue-2). With the west pins off the rails, the slot pool at 0.32 and sixteen passes, the detailed route leaves 250 and sign-off 240, with 9 LVS shorts (run main-signoff-1): 85 in the south port strip beside the partitions' batch pins, 79 at the north end of pair 0's channel and 46 on the clock trunk's M5 drops. The trunk's rule doubles every layer's width, which the DRC deck forbids (7 of 10 rule items fail, all on the trunk); on M6 and M7 alone it left no trunk violation but moved the placement estimate of the tree, and the launch port's setup at global route fell by 40 ps (runs top-pins-2 and top-pins-3), so the rule needs widths that the deck allows. The routed ECO stage does not help here: its route of its changed cells' nets among held wiring leaves more violations than the router (1,050 against 250), so it leaves the route as it stands. Since then the global route stage cuts the south strip's M5 straps below the first M6 pair (moving the pairs' phase instead tipped the global placer over, runs top-phase-1 to 3), the trunk is routed at 0.12 um on M4 and M5 and 0.16 um on M6 and M7, widths from the width table, and the router runs thirty-one passes: it leaves 20 violations and sign-off 20, with 1 LVS short and 3 of 6 DRC items (run main-signoff-2). Left: 10 at the north end of pair 0's channel, where 787 cells stand in a 20 um square over the channel's mouth and the rows above the SRAMs, 10 at the trunk's taps to partitions 0 and 2, whose 0.12 um M5 meets the partition's 0.024 um pin, and 36 DRC bends at the single-cut via stacks on the outermost rails (`flow/wlp_top/pdn.tcl`), whose landings stand out past the M5 straps' ends; those were in run main-signoff-1 too. The routed ECO stage again left more violations than the router (651 against 20) and kept the route.
 - Setup at SS: -185.5 ps on release 1.0's top, from -58.6 ps as routed before its routed ECO stage, whose route of 1,312 nets among held wiring took detours (release run); the stage now leaves a route over its limit as routed (commit e5e8b13). The worst paths run from the contexts' select and lane-enable registers to the SRAMs' write pins through pair 0's and bank 6's channels. With the read mux in groups sign-off gives -64.7 ps, from the context select to the slot pool's free-slot registers (264 endpoints), and shift-mode hold misses by 8.1 ps at SS at the cfg chain's first scan input (run top-queue-2). The slot pool's next-slot loop is packed after global placement (`flow/wlp_top/slot_pool.tcl`), and the launch registers are clocked 36.4 ps after the register mean (`flow/wlp_top/launch_schedule.tcl`, release run). On main's top at commit d913921 sign-off gives -58.9 ps, from the context select to bank 4's SRAM address (543 endpoints), and shift-mode hold misses by 15.0 ps at SS at the ready queue's scan inputs, whose delay counts from a register 82 ps earlier than the entry's gated clock (run main-signoff-1). The routed tree's sinks lie from 386 to 460 ps at SS, and the derate on unshared clock paths adds about 40 ps between a late and an early branch (run top-pins-1). The shift step's hold repair at 30 ps also repaired the registers' functional inputs, which shift mode checks too, without seeing their functional setup: on run main-signoff-1's tree it took setup at the launch registers from +11.4 to -64.8 ps (trial shift-gated-4). It now repairs those inputs to 10 ps, times the clock wires as the tree's stage does and reads the gated registers (-13.6 ps after the step on the same tree), and trial top-cut-4 ended its global route stage at -11.8 ps. Run main-signoff-2 then gave -108.7 ps (592 SRAM pins and 512 launch register inputs among 1,192 endpoints) and a cfg_clk to core_clk hold miss of -39.1 ps at FF: the trunk is estimated at doubled widths up to the tree's repairs and routed at five times the minimum, and the routed core_clk mean came 44 ps after the estimate (435.0 against 391.1 ps at SS) while cfg_clk did not move. With the routed rule from the tree on, the estimate put the mean at 437 ps (trial top-cut-3); the tree's balance and schedule on that estimate are the next step. The launch registers' offset has no window that a clock offset alone reaches: one step later (61.7 ps) hold at FF from `launch_ready` fell to -15.9 ps (trial top-cut-1).
 - Clock-pin slew at TT on release 1.0's top: 130.56 ps at the ready queue's entry registers, 863 of 6,787 pins over 60 ps, and 110 pins over the signal slew limit at SS (release run). With the read mux in groups the entry clock leaves stay beside their entry's registers, and both pass: 40.07 ps at the worst clock pin (run top-queue-2), so main's pending list has no row for them.
-- Flat timing across both levels on release 1.0's layouts: func setup -185.5 ps at SS, shift hold -14.3 ps at SS (3 endpoints) and -4.5 ps at FF (4). The partition views leave out about 38 ps of derate on the record-batch inputs' delay chains.
+- Flat timing across both levels on run main-signoff-2's layouts: func setup -108.7 ps at SS (1,295 endpoints), func hold -39.1 ps and shift hold -46.4 ps at FF; on release 1.0's layouts: func setup -185.5 ps at SS, shift hold -14.3 ps at SS (3 endpoints) and -4.5 ps at FF (4). The partition views leave out about 38 ps of derate on the record-batch inputs' delay chains.
 - The SRAMs draw 1.78 to 1.82 mW a bank at full rate (own check `make sram-power`, estimate): 6 of 8 are over the 1.8 mW that the IR analysis takes, bank 7 at 1.823 mW. The write data returns to zero in every cycle that a lane position is not written (16 transitions a cycle). A register that holds each bank's data pins between writes was tried on the RTL: every bank then draws 1.647 to 1.699 mW and the bench, design, coverage and mutant groups pass, but it adds 1,554 cells (512 flip-flops) and a mux behind the write mask on every data pin. It was not taken, because the write loop already misses by 41.1 ps at bank 0's `wdata_in` (run top-queue-2) and the new registers would stand in the SRAMs' pin channels, where pair 0's channel holds most of the router's violations. Presenting a fixed lane in place of zero doubles the transitions, since the lanes are loaded every cycle (2.03 to 2.05 mW a bank).
-- The hand-off views' check failed at `launch_ready` on release 1.0 (release run): `write_timing_model` leaves out the 5% derates, so the slow model's setup there (-183.2 ps) was 31.7 ps off the layout's with derates (-151.6 ps). Each model's setup and hold checks are now timed again with the derates (`flow/views/write_model.tcl`, commit ec58ff4), and on run top-queue-2's top the check passes, `launch_ready` within 1.0 ps and the record-batch groups within 0.1 ps. The partition views that the top is laid out and signed off with (`flow/wlp_port/write_views.tcl`) still leave the derates out, about 33 ps at the record-batch inputs.
+- The hand-off views' check failed at `launch_ready` on release 1.0 (release run): `write_timing_model` leaves out the 5% derates. Each model's setup and hold checks are now timed again with the derates (`flow/views/write_model.tcl`, commit ec58ff4), and the views check passes on run main-signoff-2's layouts: `launch_ready`'s slow model -117.2 ps against -118.1 ps on the layout with its derates (at most 5 ps apart). Its pending row is removed.
 - Sign-off's record of figures failed in the release run: `runs/signoff.csv` held the previous floorplan's figures for the top. It was recorded from the release build after the run (`signoff run --record`, only the groups whose figures had moved), and again from run main-signoff-1's build.
 - The top's cell count is above plan at every accepted `NODE_CONTEXTS`: 25,899 synthesized cells at 16 (release), against about 19,000 planned; both levels place 208,984 cells against about 203,000 (release). Nothing was added or removed to move either count.
 - Mutants that survive at the partition: the reset value of the se reset handshake's settle counter and the release-state term of the write-open decode in `wlp_async_fifo`. Both move the rise of `batch_ready` after an se reset by one se_clk cycle within the bound that the interface gives, so no test at the ports can see them.
