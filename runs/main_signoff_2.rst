@@ -61,4 +61,4 @@ Figures of the top: 25,976 synthesized cells, 34,119 placed (210,695 over both l
 What was not run
 ----------------
 
-The project's own checks and the hand-off views ran after the top's sign-off in ``make signoff`` (verdicts in the run's ``build/signoff/verdicts.txt``): flat-timing FAIL (func setup -108.7 ps at SS, 1,295 endpoints; func hold -39.1 ps at FF; shift hold -46.4 ps at FF; shift at SS passes), checks-port PASS, checks-top FAIL on utilization (47.8%, a listed miss) and SRAM power (6 of 8 banks over 1.8 mW, bank 7 at 1.823 mW, estimate), with its clock tree check passing (core_clk skew 90.1 ps at SS and 61.3 ps at FF across both levels, insertion 522.9 ps at SS), scan shift through all 37 chains, IR summed 0.995% on VSS, SLVT 9.0% and hold buffers 4.93%; channels-top, checks-cases and flat-timing-case PASS; views-check PASS (``launch_ready``'s slow model -117.2 ps against -118.1 ps on the layout with its derates). views-check-case had not ended when this record was written. ``runs/signoff.csv`` was recorded again from this build (``signoff run --only size,placement,routing,slack,electrical --record``).
+The project's own checks and the hand-off views ran after the top's sign-off in ``make signoff`` (verdicts in the run's ``build/signoff/verdicts.txt``): flat-timing FAIL (func setup -108.7 ps at SS, 1,295 endpoints; func hold -39.1 ps at FF; shift hold -46.4 ps at FF; shift at SS passes), checks-port PASS, checks-top FAIL on utilization (47.8%, a listed miss) and SRAM power (6 of 8 banks over 1.8 mW, bank 7 at 1.823 mW, estimate), with its clock tree check passing (core_clk skew 90.1 ps at SS and 61.3 ps at FF across both levels, insertion 522.9 ps at SS), scan shift through all 37 chains, IR summed 0.995% on VSS, SLVT 9.0% and hold buffers 4.93%; channels-top, checks-cases and flat-timing-case PASS; views-check PASS (``launch_ready``'s slow model -117.2 ps against -118.1 ps on the layout with its derates). views-check-case PASS. ``runs/signoff.csv`` was recorded again from this build (``signoff run --only size,placement,routing,slack,electrical --record``).
