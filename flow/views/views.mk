@@ -66,7 +66,7 @@ $(VIEWS_DIR)/$(1)/$(1)_typical.spef $(VIEWS_DIR)/$(1)/$(1)_fast.spef: $(VIEWS_DI
 
 # Write each corner's model in a session of its own
 $(VIEWS_DIR)/$(1)/$(1)_%.lib: $(VIEWS_DIR)/$(1)/$(1)_%.spef $(call content,flow/views/$(1).sdc) \
-	  $(call content,flow/views/write_model.tcl)
+	  $(call content,flow/views/write_model.tcl) $(call content,flow/views/derate_checks.tcl)
 	$$(call view_session,$(1),write_model.tcl,views_model_$$*,VIEW_CORNER=$$* VIEW_SPEF=$$< \
 	  VIEW_SDC_FILE=$(CURDIR)/flow/views/$(1).sdc VIEW_BLOCK_LIBS='$$(call view_block_libs,$(1),$$*)')
 	$(call view_note,$(1),$$(notdir $$@): write_timing_model at the $$* corner with flow/views/$(1).sdc and $$(notdir $$<); setup and hold timed again with its derates)

@@ -21,12 +21,14 @@ read_db $source
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the view constraints, which set no driving cell
-read_sdc [file join [file dirname [info script]] $cell.sdc]
+set sdc_file [file join [file dirname [info script]] $cell.sdc]
+read_sdc $sdc_file
 estimate_parasitics -placement
 
-# Write the timing model
+# Write the timing model and time its setup and hold with the derates
 set lib_file [file join $view_dir ${cell}_$corner.lib]
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $lib_file
+source [file join [file dirname [info script]] derate_checks.tcl]
 
 # Zero the clock tree paths of the model. The placed partition has no clock tree yet, so its clock
 # root muxes drive every register directly, and the model would carry over a nanosecond of clock

@@ -31,6 +31,10 @@ set lib_file [file join $view_dir ${cell}_$corner.lib]
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $lib_file
 puts "write_views: wrote [file tail $lib_file]"
 
+# Time the model's setup and hold with the derates
+set sdc_file $::env(VIEW_SDC_FILE)
+source [file join [file dirname [info script]] .. views derate_checks.tcl]
+
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
   set lef_file [file join $view_dir $cell.lef]

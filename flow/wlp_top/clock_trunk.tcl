@@ -212,16 +212,20 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 global_connect
 
-# Give the trunk wide, spaced wires. Up to the tree's repairs this rule doubles every layer's
-# width, as the placement estimate of the tree was tuned on; the global route stage gives the trunk
-# the rule that it is routed with, at widths from the technology's width table
-# (global_route_pre.tcl). With that rule from here on, the estimate put the register mean at
-# 437 ps against 398 ps, the tree's balance and schedule moved with it, and the global route stage
-# began at -220.3 ps (trial top-cut-3); with the doubled rule here it began at -86.1 ps (trial
-# top-cut-4).
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Give the trunk wide, spaced wires: double spacing, and 0.12 um on M4 and M5 and 0.16 um on M6 and
+# M7, five times each layer's minimum and the first wide widths in the technology's width table.
+# Doubled widths are even multiples of the minimum, which the kit's deck forbids (M4.W.3 to
+# M7.W.3), and the landings of the vias bent where they met them (M4.AUX.3 to M6.AUX.3). The rule
+# is set here, ahead of the tree's repairs, so that every estimate after it times the trunk at the
+# width that it is routed with: with doubled widths up to the global route, the routed core_clk
+# mean came 44 ps after the estimate (435.0 against 391.1 ps at SS, run main-signoff-2).
+# The partitions' taps keep the default rule, because a wide M5 wire that meets a partition's
+# 0.024 um clock pin breaks the deck's rules there.
+create_ndr -name clock_trunk -spacing {*2} -width {M4:M5 0.12 M6:M7 0.16}
 foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  if {![string match clock_tap_partition_* $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+  }
 }
 
 # List the nets that need a tree: the taps and every gated net with more than one sink

@@ -149,32 +149,15 @@ proc strip_straps_cut {} {
 }
 strip_straps_cut
 
-# The clock trunk's routed rule: double spacing on every layer, and 0.12 um on M4 and M5 and
-# 0.16 um on M6 and M7, five times each layer's minimum and the first wide widths in the
-# technology's width table. The doubled widths that the trunk carries up to here are even
-# multiples of the minimum, which the kit's deck forbids (M4.W.3 to M7.W.3, 55 markers), and they
-# bent where they met the vias' landings (M4.AUX.3 to M6.AUX.3, 86 markers, run main-signoff-1); a
-# landing is 0.054 um long and stays inside the end of a wire five times the minimum wide. The rule
-# holds on M4 and M5 too, where the global router runs most of the trunk (420 and 247 um of its
-# guides against 182 um on M6): with wide M6 and M7 alone those ran at their minimum width and the
-# stage began at -191.6 ps (trial top-cut-2); with this rule it began at -86.1 ps and its repair
-# ended at -11.8 ps with no overflow (trial top-cut-4). A database that already carries the rule
-# (a map of a later stage) keeps it.
-set trunk_rule clock_trunk_routed
-if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
-  create_ndr -name $trunk_rule -spacing {*2} -width {M4:M5 0.12 M6:M7 0.16}
-  set trunk_count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      assign_ndr -ndr $trunk_rule -net [$net getName]
-      incr trunk_count
-    }
+# Check that the clock trunk carries its rule from the tree's stage
+set trunk_count 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    incr trunk_count
   }
-  if {$trunk_count == 0} {
-    utl::error FLW 962 "global route: no net carries the clock trunk's rule"
-  }
-  puts "global route: $trunk_count clock trunk nets take the routed rule $trunk_rule"
-} else {
-  puts "global route: the clock trunk already has the routed rule $trunk_rule"
 }
+if {$trunk_count == 0} {
+  utl::error FLW 962 "global route: no net carries the clock trunk's rule"
+}
+puts "global route: $trunk_count clock trunk nets on the rule clock_trunk"

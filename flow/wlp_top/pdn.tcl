@@ -180,13 +180,25 @@ foreach row [$block getRows] {
 set tech [ord::get_db_tech]
 set wires [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] \
   VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+set m5 [$tech findLayer M5]
+set landing [expr {round(0.023 * $dbu)}]
+set half_strap [expr {round($m5_width / 2.0 * $dbu)}]
+set edge_patches 0
 foreach stack [dict keys $stacks] {
   lassign $stack rail_net x y
   foreach via {VIA23 VIA34 VIA45} {
     odb::dbSBox_create [dict get $wires $rail_net] [$tech findVia $via] $x $y STRIPE
   }
+
+  # Run the M5 strap past the via's landing at the die edges. The straps end on the outer rail, and
+  # a landing that stands out past a strap's end makes a bend that the deck forbids (M5.AUX.3).
+  if {$y == round($core_bottom * $dbu) || $y == round($core_top * $dbu)} {
+    odb::dbSBox_create [dict get $wires $rail_net] $m5 [expr {$x - $half_strap}] [expr {$y - $landing}] \
+      [expr {$x + $half_strap}] [expr {$y + $landing}] STRIPE
+    incr edge_patches
+  }
 }
-puts "Rail via stacks to M5 placed by script: [dict size $stacks]"
+puts "Rail via stacks to M5 placed by script: [dict size $stacks], $edge_patches at the die edges with the strap run past them"
 
 # Join the partitions' M5 supply pins from the M6 straps that cross them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells wlp_port

@@ -34,7 +34,8 @@ PORT_VIEW_FILES := $(PORT_EARLY_VIEWS)/wlp_port.lef $(addprefix $(PORT_EARLY_VIE
 
 views-port: $(PORT_VIEW_FILES)
 
-$(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb $(call content,flow/views/write_views.tcl) $(call content,flow/views/wlp_port.sdc)
+$(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb $(call content,flow/views/write_views.tcl) \
+	  $(call content,flow/views/derate_checks.tcl) $(call content,flow/views/wlp_port.sdc)
 	mkdir -p $(PORT_EARLY_VIEWS)
 	$(call views,3_place.odb,slow)
 	$(call views,3_place.odb,fast)
@@ -43,7 +44,8 @@ $(PORT_VIEW_FILES) &: $(PORT_RESULTS)/3_place.odb $(call content,flow/views/writ
 # Partition views of the routed partition, one session a corner
 PORT_FINAL_VIEW_FILES := $(PORT_FINAL_VIEWS)/wlp_port.lef $(addprefix $(PORT_FINAL_VIEWS)/wlp_port_,slow.lib fast.lib typical.lib)
 
-$(PORT_FINAL_VIEW_FILES) &: | $(PORT_RESULTS)/6_final.odb
+$(PORT_FINAL_VIEW_FILES) &: $(call content,flow/wlp_port/write_views.tcl) $(call content,flow/views/derate_checks.tcl) \
+	  $(call content,flow/views/wlp_port.sdc) | $(PORT_RESULTS)/6_final.odb
 	$(call port_view,slow)
 	$(call port_view,fast)
 	$(call port_view,typical)
