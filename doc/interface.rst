@@ -32,7 +32,7 @@ Port                        Dir    Width    Meaning
 ``batchI_index``            in     256      lane ``k`` in bits ``16k+15:16k``
 =========================== ====== ======== ========================================================
 
-A batch transfers on a rising edge of ``se_clk[i]`` at which ``batchI_valid`` and ``batchI_ready`` are both high. ``batchI_ready`` comes from a register and does not depend on ``batchI_valid``. A batch with an empty lane mask is accepted and carries no record. Indices of inactive lanes are ignored.
+A batch transfers on a rising edge of ``se_clk[i]`` at which ``batchI_valid`` and ``batchI_ready`` are both high. ``batchI_ready`` comes from a register and does not depend on ``batchI_valid``. While ``batchI_ready`` is low the shader engine may change or withdraw its offer. A batch with an empty lane mask is accepted and carries no record. Indices of inactive lanes are ignored.
 
 A port accepts at most one batch per ``core_clk`` cycle on average, because its core side reads one batch per core cycle, and it sends at most one beat of eight records per core cycle to the top. Below 1.064 GHz a port that is not back-pressured by the top accepts a batch on every ``se_clk`` edge as long as each batch makes at most one beat. Above 1.064 GHz, or with batches of more than eight records, ``batchI_ready`` drops on some cycles.
 
@@ -62,9 +62,11 @@ Records of several ports with the same node may share a wave, and their interlea
 
 While ``launch_ready`` stays high, a wave is taken at the launch port by the later of two ``core_clk`` edges: the sixth edge after the edge that completes it, and the edge after the one that takes the wave queued ahead of it. A full wave is completed by the edge that writes its last record into the launch buffer, and a partial wave by the edge at which a timeout flush or an eviction closes it. Waves are launched in the order in which they are completed, so a backlog left by back-pressure drains at one wave per cycle, and a wave that finds no backlog is taken within six cycles. If a wave is still waiting at an edge at which ``launch_ready`` is low, its six edges count from the last such edge.
 
-A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64`` core cycles while ``launch_ready`` is high.
+A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. ``BATCH_AGE`` counts from the arrival of a partial beat's first record in its partition's coalescer, and ``TIMEOUT`` and the eviction order from the write of a wave's first record in the top, so records of different ports are ordered by their arrival, not by their acceptance.
 
-The top holds up to ``NODE_CONTEXTS`` (16 in this build) open waves, one per node. A record of a node that has no open wave opens one. When all contexts are in use, the context whose oldest record is oldest is evicted: its partial wave is queued for launch and the context is given to the new node. A partition holds up to four partial beats, one per node, and evicts its oldest the same way.
+The top takes one beat per core cycle, and the partitions can hold many beats when the last batch is accepted. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64 + B`` core cycles while ``launch_ready`` is high, where B is the number of beats that the partitions hold at that edge and send to the top after it. B is at most 280.
+
+The top holds up to ``NODE_CONTEXTS`` (16 in this build) open waves, one per node. A record of a node that has no open wave opens one. When all contexts are in use, the context whose oldest record is oldest is evicted, passing over a context that the beat ahead is writing or whose timeout flush is pending. Its partial wave is queued for launch and the context is given to the new node. A partition holds up to four partial beats, one per node, and evicts the one whose oldest record is oldest.
 
 Throughput
 ----------
@@ -98,7 +100,7 @@ Port                 Dir    Width    Channel
 ``axi_rresp``        out    2        read data
 ==================== ====== ======== ==============
 
-The slave handles one write and one read at a time. It accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is pending, by raising ``axi_awready`` and ``axi_wready`` together for that one edge. The response follows in the next cycle and holds until ``axi_bready``. A read is accepted when ``axi_arvalid`` is high and no read response is pending. Its data is the register's value at the accepting edge and appears in the next cycle, held until ``axi_rready``. Address bits 1:0 are ignored.
+The slave handles one write and one read at a time. It accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is pending, by raising ``axi_awready`` and ``axi_wready`` together for that one edge. The response follows in the next cycle and holds until ``axi_bready``. A read is accepted when ``axi_arvalid`` is high and no read response is pending. Its data is the register's value at the accepting edge and appears in the next cycle, held until ``axi_rready``. The readies rise in the cycle after the slave sees the offer with no response pending, so an access is taken on its second ``cfg_clk`` edge at the earliest. Address bits 1:0 are ignored.
 
 A write and a read of the same register accepted on the same edge: the read returns the value from before the write. ``axi_wstrb`` selects the bytes written. A write to a read-only register changes nothing and is answered OKAY. An address outside the map is answered SLVERR, and a read of it returns zero.
 
@@ -108,7 +110,7 @@ Registers
 =========== ================ ====== =========== =================================================================
 Address     Name             Type   Reset       Fields
 =========== ================ ====== =========== =================================================================
-``0x000``   CONTROL          RW     0x00000001  bit 0 TIMEOUT_ENABLE. Other bits read as zero
+``0x000``   CONTROL          RW     0x00000001  bit 0 TIMEOUT_ENABLE
 ``0x004``   TIMEOUT          RW     0x00000100  bits 15:0, wait in core cycles before a partial wave is flushed
 ``0x008``   BATCH_AGE        RW     0x00000040  bits 7:0, wait in core cycles before a partition sends a partial beat
 ``0x00C``   STATUS           RO     see fields  bits 7:0 free wave slots (128 after a core reset), bits 13:8 open contexts, bit 16 core logic in reset
@@ -117,7 +119,7 @@ Address     Name             Type   Reset       Fields
 ``0x018``   FLUSH_COUNT      RO     0           partial waves queued by a timeout flush, modulo 2^32
 =========== ================ ====== =========== =================================================================
 
-CONTROL, TIMEOUT and BATCH_AGE are written only by the AXI port and cleared by ``cfg_rst_n``. STATUS and the three counters are written only by the core logic and cleared by the core reset, so no register has two writers. A new TIMEOUT or BATCH_AGE value applies to every open wave and partial beat from at most four core cycles after the write response.
+CONTROL, TIMEOUT and BATCH_AGE are written only by the AXI port and cleared by ``cfg_rst_n``. STATUS and the three counters are written only by the core logic and cleared by the core reset, so no register has two writers. Bits outside the listed fields read as zero and ignore writes. A read of RECORD_COUNT or WAVE_COUNT accepted at ``core_clk`` edge n counts the waves transferred up to edge n - 2, and a read of FLUSH_COUNT the flushes queued up to edge n - 2. A new TIMEOUT or BATCH_AGE value applies to every open wave and partial beat from at most four core cycles after the write response, counted from the edge at which ``axi_bvalid`` rises.
 
 Resets
 ------
@@ -134,13 +136,13 @@ Reset               Minimum length                          What it clears
 
 While the logic behind a port is in reset, that port accepts nothing. ``batchI_ready`` is low from at most four ``se_clk[i]`` cycles after ``core_rst_n`` or ``se_rst_n[i]`` falls until the logic behind it has left reset, as described below. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the synchronized cfg reset is in effect, and ``launch_valid`` is low while the core logic is in reset.
 
-**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic is cleared on the 24th ``core_clk`` edge after the assertion (two synchronizer stages, a delay of 20 cycles and two register stages), or the 25th where the synchronizer resolves late. That is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 24 or 25 cycles after the release. Until the core logic is cleared, the launch port goes on working. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. The core logic stays in reset as long as the raw reset was asserted, within one cycle. The 32-cycle minimum is 30 ns, which is seven cycles of the slowest ``se_clk``, so every partition's se side sees the reset, and it leaves the core logic long enough in reset to clear every pipeline and to let the FIFO read pointers follow the write pointers.
+**Core reset.** The raw ``core_rst_n`` closes every ``batchI_ready`` first. Each partition carries it into its ``se_clk`` domain through a two-stage synchronizer, so ``batchI_ready`` falls at most four ``se_clk`` cycles after the assertion. The core logic is cleared on the 24th ``core_clk`` edge after the assertion (two synchronizer stages, a delay of 20 cycles and two register stages), or the 25th where the synchronizer resolves late. That is longer than four cycles of the slowest ``se_clk``. So no batch is accepted once any core logic is in reset. On release, the core logic leaves reset on one edge, 24 or 25 cycles after the release. Until the core logic is cleared, the launch port goes on working. Each partition then passes the state of its own core logic back into its ``se_clk`` domain, and ``batchI_ready`` rises only after that state shows the core side running. After a core reset alone, ``batchI_ready`` rises within 26 ``core_clk`` cycles plus 4 ``se_clk`` cycles of the release. The core logic stays in reset as long as the raw reset was asserted, within one cycle. The 32-cycle minimum is 30 ns, which is seven cycles of the slowest ``se_clk``, so every partition's se side sees the reset, and it leaves the core logic long enough in reset to clear every pipeline and to let the FIFO read pointers follow the write pointers.
 
 A core reset discards every record not yet launched, including batches in the FIFOs, which the core side holds empty while in reset. A wave in the launch register is dropped. Wave slots all return to the free pool.
 
 **se reset.** An se reset of port ``i`` clears its input register and stops writes into its FIFO, and ``batchI_ready`` stays low. Batches in the FIFO that the core side has not yet read are discarded. Records already read from the FIFO go on and are launched. The FIFO write pointer is not cleared straight away, because a jump of several Gray bits could be sampled torn by the core side. Instead the core side stops reading, then acknowledges. Only after that acknowledgement does the se side clear its write pointer to zero, and the core side sets its read pointer to the settled synchronized value. The se side leaves reset only after its raw reset is released and this exchange has finished. ``batchI_ready`` then rises within 16 ``core_clk`` cycles plus 8 ``se_clk`` cycles of the release, if the core logic is running. Because every se reset clears the write pointer this way, the pointer is defined after power-up too.
 
-**cfg reset.** A cfg reset restores CONTROL, TIMEOUT and BATCH_AGE to their reset values and drops any pending AXI response. The core logic runs on with the reset values. An access offered on the first ``cfg_clk`` edge after the slave leaves reset is accepted.
+**cfg reset.** A cfg reset restores CONTROL, TIMEOUT and BATCH_AGE to their reset values and drops any pending AXI response. The core logic runs on and sees the reset values as three writes in any order, counted from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls (the fourth where the synchronizer resolves late). An access offered on the first ``cfg_clk`` edge after the slave leaves reset is accepted.
 
 Scan
 ----
@@ -195,11 +197,11 @@ Case                                                Outcome
 Two ports send beats of one node                    Both go to the node's one open wave. Their interleaving is free, and each stream keeps its order.
 A beat and a timeout on one context                 The beat is written. A flush never acts on a context whose beat is in the pipeline, and is tried again in a later cycle.
 A beat that completes a wave and a flush request     The wave is queued. A flush runs only in a cycle that queues no other wave.
-A new node when every context is open               The context with the oldest record is evicted and its partial wave queued first, so its records launch before any later record of that node.
+A new node when every context is open               The context with the oldest record is evicted, passing over a context that the beat ahead is writing or whose timeout flush is pending. Its partial wave is queued first, so its records launch before any later record of that node.
 AXI write and core update of one register           Cannot occur: each register has one writer. A write to a read-only register is ignored.
 AXI read and write of one register on one edge      The read returns the value from before the write.
 Read and write of one wave slot                     Cannot occur: a slot is read only after its wave is queued, and returns to the pool only after the read data is captured.
-Core reset during a batch transfer                  A batch accepted before ``batchI_ready`` fell is discarded by the reset. No batch is accepted afterwards.
+Core reset during a batch transfer                  A record of a batch accepted before ``batchI_ready`` fell is launched if its wave is taken at the launch port by the edge that clears the core logic, and is discarded otherwise. No batch is accepted afterwards.
 se reset during a batch transfer                    A batch accepted before the reset is discarded unless the core side already read it.
 cfg reset during an AXI access                      The access is dropped without a response. The master must wait for the reset to end.
 =================================================== ======================================================================================
