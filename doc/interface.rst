@@ -62,7 +62,7 @@ Records of several ports with the same node may share a wave, and their interlea
 
 While ``launch_ready`` stays high, a wave is taken at the launch port by the later of two ``core_clk`` edges: the sixth edge after the edge that completes it, and the edge after the one that takes the wave queued ahead of it. A full wave is completed by the edge that writes its last record into the launch buffer, and a partial wave by the edge at which a timeout flush or an eviction closes it. Waves are launched in the order in which they are completed, so a backlog left by back-pressure drains at one wave per cycle, and a wave that finds no backlog is taken within six cycles. If a wave is still waiting at an edge at which ``launch_ready`` is low, its six edges count from the last such edge.
 
-A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. ``BATCH_AGE`` counts from the arrival of a partial beat's first record in its partition's coalescer, and ``TIMEOUT`` and the eviction order from the write of a wave's first record in the top, so records of different ports are ordered by their arrival, not by their acceptance.
+A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. A wave whose age passes ``TIMEOUT`` is queued within three core cycles, unless a case in the table holds the flush off. At most one flush is queued per cycle, so when several waves pass ``TIMEOUT`` in the same cycle, the k-th of them is queued within k + 2 core cycles. ``BATCH_AGE`` counts from the arrival of a partial beat's first record in its partition's coalescer, and ``TIMEOUT`` and the eviction order from the write of a wave's first record in the top, so records of different ports are ordered by their arrival, not by their acceptance.
 
 The top takes one beat per core cycle, and the partitions can hold many beats when the last batch is accepted. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64 + B`` core cycles while ``launch_ready`` is high, where B is the number of beats that the partitions hold at that edge and send to the top after it. B is at most 280.
 
