@@ -114,7 +114,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - Six cycles from a wave's last write cannot hold after back-pressure. With 22 waves queued when ``launch_ready`` rises, a wave completed three cycles later reaches the port about 23 cycles after its last write with ready high throughout, and an assertion of that form fails the back-pressure run by about 100 cycles.
      - moderate
      - While ``launch_ready`` stays high, a wave is taken by the later of the sixth edge after its completion and the edge after the one that takes the wave queued ahead of it. An empty queue keeps the six cycles, and a backlog drains without bubbles.
-     - The launch latency assertion (``wlp_launch_check``, placed in the top as ``u_launch_check`` and read by simulation only) times every wave in every bench run, ``backpressure`` included, and fails the run on a wave that is late or out of order, or at its end if it timed no wave. Edges in test mode are not counted, and a wave queued in test mode is not timed. The bad-input case ``make launch-bound-case`` sets the bound to four cycles and must fail.
+     - The launch latency assertion (``wlp_launch_check``, placed in the top as ``u_launch_check`` and read by simulation only) times every wave in every bench run, ``backpressure`` included, and fails the run on a wave that is late or out of order, or at its end if it timed no wave. It judges no transfer while ``test_mode`` is high, nor afterwards until a core reset has cleared its record of queued waves. The bad-input case ``make launch-bound-case`` sets the bound to four cycles and must fail.
    * - C5
      - Counted from the last write, the bound fails on every wave that a timeout flushes or an eviction closes. Its last record is written at cycle 0 and, with TIMEOUT 1,000, it is queued at about cycle 1,000. Counted only while ``launch_ready`` stays high, it checks almost no wave in a run where ready toggles.
      - serious
@@ -179,7 +179,7 @@ The revision for closure (*Donousa-WLP plan*, Revision for closure) was reviewed
      - Leaving shift mode is unspecified. When ``test_mode`` falls, the core logic can leave and re-enter reset from a random state, and the root clock mux can pass a glitch if ``test_mode`` changes while clocks run.
      - moderate
      - ``test_mode`` changes only with every clock stopped low. After shifting, every reset is asserted as at power-up and the outputs are ignored until then. Clocking from ``scan_clk`` without shifting keeps the functional state.
-     - ``test_mode`` (clocks parked low, ``test_mode`` switched, every domain clocked from ``scan_clk`` without shifting, then functional mode) and the four-state reset simulation. Open: no test of functional mode after shifting random contents.
+     - ``test_mode`` (clocks parked low, ``test_mode`` switched, every domain clocked from ``scan_clk`` without shifting, then functional mode), which goes on with ``scan_shift`` (traffic, 50 to 300 cycles of shifting random data with ``launch_ready`` at random or held low, every reset as at power-up, then traffic checked again), and the four-state reset simulation.
    * - C18
      - The write loop and insertion budgets do not match the runs. The loop was given about 450 ps while the first pass used about 650 ps of logic, the budget names a 24:1 context mux while the build has 16 contexts, 520 ps of insertion plus 100 ps of ``wclk`` lateness exceeds 595 ps, and the mean arrival is not stated.
      - moderate

@@ -37,22 +37,25 @@ module wlp_launch_check
   logic [NODE_WIDTH-1:0]         queued_node [DEPTH];
   logic [WAVE_COUNT_WIDTH-1:0]   queued_count [DEPTH];
   int                            queued_written [DEPTH];
-  logic                          queued_exempt [DEPTH];
   logic [POINTER_WIDTH-1:0]      head;
   logic [POINTER_WIDTH-1:0]      tail;
   int                            waiting;
 
   int                            start;
   int                            due;
-  logic                          timed;
 
-  // Cycles count on functional edges only. A wave is timed from its last SRAM write, or for a wave
-  // closed by a flush or an eviction from the edge that registers its push, and is due BOUND cycles
-  // later, or one cycle after the wave ahead of it, whichever is later. An edge that samples
-  // launch_ready low restarts the count.
+  // A wave is timed from its last SRAM write, or for a wave closed by a flush or an eviction from the
+  // edge that registers its push, and is due BOUND cycles later, or one cycle after the wave ahead of
+  // it, whichever is later. An edge that samples launch_ready low restarts the count.
   always @(posedge clk) begin
+    // Judge nothing while test_mode is high, nor afterwards until a core reset with test_mode low.
+    // Test-mode clocking leaves the ready queue and launcher in a state that the bookkeeping does not
+    // follow, and only a core reset clears both.
+    if (test_mode)
+      armed = 1'b0;
+
     if (armed) begin
-      cycle = cycle + int'(!test_mode);
+      cycle = cycle + 1;
 
       // time the wave at the port
       if (launch_valid && launch_ready) begin
@@ -64,24 +67,23 @@ module wlp_launch_check
                     launch_node_id, launch_count, queued_node[head], queued_count[head], queued_slot[head]);
         start = queued_written[head] > ready_low ? queued_written[head] : ready_low;
         due = previous_launch + 1 > start + BOUND ? previous_launch + 1 : start + BOUND;
-        timed = !test_mode && !queued_exempt[head];
-        assert (!timed || cycle <= due)
+        assert (cycle <= due)
         else $error("launch latency: wave in slot %0d of node %h, count %0d, taken %0d cycles after its completion, due within %0d (completed at cycle %0d, wave ahead taken at cycle %0d, launch_ready last low at cycle %0d)",
                     queued_slot[head], launch_node_id, launch_count, cycle - queued_written[head],
                     due - queued_written[head], queued_written[head], previous_launch, ready_low);
-        checked = checked + int'(timed);
+        checked = checked + 1;
         previous_launch = cycle;
         head = head + 1'b1;
         waiting = waiting - 1;
       end
 
       // restart the count on ready low
-      if (!launch_ready && !test_mode)
+      if (!launch_ready)
         ready_low = cycle;
 
       // note SRAM writes, then the wave queued on this edge
       for (int bank = 0; bank < BANKS; bank++)
-        if (bank_write[bank] && !test_mode)
+        if (bank_write[bank])
           slot_written[bank_slot[bank]] = cycle;
 
       if (push_valid) begin
@@ -91,14 +93,13 @@ module wlp_launch_check
         queued_node[tail] = push_node_id;
         queued_count[tail] = push_count;
         queued_written[tail] = int'(push_count) == WAVE_LANES ? slot_written[push_slot] : cycle - 1;
-        queued_exempt[tail] = test_mode;
         tail = tail + 1'b1;
         waiting = waiting + 1;
       end
     end
 
     // forget what a core reset clears
-    if (!rst_n) begin
+    if (!rst_n && !test_mode) begin
       armed = 1'b1;
       head = '0;
       tail = '0;

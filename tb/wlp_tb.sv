@@ -858,11 +858,25 @@ module wlp_tb;
 
   // phases
 
-  // Assert every reset together at power-up for the longest minimum length
+  // Assert every reset together for the longest minimum length, at power-up and after shifting
   task automatic power_up();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     se_rst_n = '0;
+    core_phase = 1;
+    core_edges_since_assert = 0;
+    core_started = 1'b0;
+    cfg_phase = 1;
+    cfg_edges_since_assert = 0;
+    regs.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      se_phase[p] = 1;
+      se_edges_since_assert[p] = 0;
+      se_edges_since_core_assert[p] = 0;
+    end
+
+    // Start parked clocks only with every reset asserted, as the outputs come from the shifted state
+    clocks_parked = 1'b0;
     #(CORE_RESET_MIN * core_period);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1594,12 +1608,17 @@ module wlp_tb;
     drain("random", 1);
   endtask
 
-  // Park the functional clocks and clock every domain from scan_clk for a number of cycles
-  task automatic scan_clocking(input int cycles);
+  // Stop every functional clock low
+  task automatic park_clocks();
     clocks_parked = 1'b1;
     wait (core_parked);
     for (int p = 0; p < PORTS; p++)
       wait (se_parked[p]);
+  endtask
+
+  // Park the functional clocks and clock every domain from scan_clk for a number of cycles
+  task automatic scan_clocking(input int cycles);
+    park_clocks();
     test_mode = 1'b1;
     repeat (cycles) begin
       #(SCAN_PERIOD_NS / 2.0);
@@ -1610,6 +1629,26 @@ module wlp_tb;
     #(SCAN_PERIOD_NS / 2.0);
     test_mode = 1'b0;
     clocks_parked = 1'b0;
+  endtask
+
+  // Shift random data with the functional clocks parked, and leave them parked for the resets
+  task automatic scan_shift(input int cycles, input bit ready_random);
+    park_clocks();
+    random_ready = 1'b0;
+    test_mode = 1'b1;
+    repeat (cycles) begin
+      scan_en = $urandom_range(0, 7) != 0;
+      scan_in = SCAN_CHAINS'({$urandom, $urandom});
+      launch_ready = ready_random ? 1'($urandom) : 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    #(SCAN_PERIOD_NS / 2.0);
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
   endtask
 
   // Tell whether an index is a record that was launched earlier in the run
@@ -1724,6 +1763,40 @@ module wlp_tb;
     random_traffic(16, 1, 16, 20);
     run_cycles(300);
     drain("test_mode", 2);
+  endtask
+
+  task automatic test_scan_shift();
+    mixed_periods();
+    for (int round = 0; round < 2; round++) begin
+      int traffic_cycles;
+      int shift_cycles;
+      string ready_drive;
+      traffic_cycles = $urandom_range(300, 1500);
+      shift_cycles = $urandom_range(50, 300);
+      ready_drive = "at random";
+      if (round == 1)
+        ready_drive = "low";
+      $display("scan_shift: round %0d, traffic for %0d core cycles, then %0d scan_clk cycles with launch_ready %s",
+               round, traffic_cycles, shift_cycles, ready_drive);
+      set_timers(8, 24);
+      random_traffic(16, 1, 16, 20);
+      hold_ready(1'b1);
+      run_cycles(traffic_cycles);
+      stop_traffic();
+      scan_shift(shift_cycles, round == 0);
+
+      // Reset as at power-up
+      $display("scan_shift: every reset asserted for %0d core cycles with launch_ready high", CORE_RESET_MIN);
+      launch_ready = 1'b1;
+      power_up();
+      check_reset_values("scan_shift reset values");
+
+      $display("scan_shift: traffic on every port after the resets");
+      set_timers(8, 24);
+      random_traffic(16, 1, 16, 20);
+      run_cycles(300);
+      drain("scan_shift", 2);
+    end
   endtask
 
   // main
@@ -1852,7 +1925,12 @@ module wlp_tb;
       "cfg_reset": test_cfg_reset();
       "reset_all": test_reset_all();
       "random": test_random();
-      "test_mode": test_test_mode();
+      // The shift rounds go with this run, as the sign-off bench takes twelve runs at most
+      "test_mode": begin
+        test_test_mode();
+        test_scan_shift();
+      end
+      "scan_shift": test_scan_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
