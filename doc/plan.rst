@@ -45,7 +45,7 @@ E       ``wlp_launcher``        Pops a wave, reads its slot from all eight banks
 
 The queue takes at most one push and gives one pop per cycle. A wave is queued on the edge that completes it. For a full wave that is the edge that writes its last record into the launch buffer, and for a partial wave the edge at which a timeout flush or an eviction closes its context. While ``launch_ready`` stays high, a wave is taken at the launch port by the later of the sixth edge after the one that completes it and the edge after the one that takes the wave queued ahead of it. If ``launch_ready`` is low at an edge while the wave waits, its six edges count from the last such edge. For a full wave this is the requirement's six cycles from the last write. A partial wave's last record can have been written TIMEOUT cycles or more before its flush, so its bound counts from the flush or eviction, the first edge at which it is allowed to leave.
 
-A wave that finds the queue empty is taken on the fifth edge after its completion (queue entry, head register, SRAM read, launch register, transfer), one cycle inside the bound, and a backlog left by back-pressure drains at one wave per cycle. The testbench must check the bound in this form on every wave, the back-pressure run included, and leave out only waves that a core reset discards or that complete while ``test_mode`` is high. At one beat per core cycle the top launches 8.0 records per cycle, which is 8.5 G records/s at 1.064 GHz.
+A wave that finds the queue empty is taken on the fifth edge after its completion (queue entry, head register, SRAM read, launch register, transfer), one cycle inside the bound, and a backlog left by back-pressure drains at one wave per cycle. The testbench must check the bound in this form on every wave, the back-pressure run included, and leave out only waves that a core reset discards and transfers from the time ``test_mode`` rises until the next core reset, since shifting leaves the queue in an arbitrary state. At one beat per core cycle the top launches 8.0 records per cycle, which is 8.5 G records/s at 1.064 GHz.
 
 ``NODE_CONTEXTS`` sets the number of contexts. The planned value is 24, and 16 to 32 are accepted. The build uses 16, the value that brings the top nearest its planned 19,000 cells: its first synthesis gave 24,297 cells at 16 contexts against 27,709 at 24, with the partitions as black boxes. The current count is 25,899 synthesized cells at 16 with the one-hot read select of the ready queue (run top-signoff-6; 25,764 in run top-signoff-4), against the planned 19,000, so the top is larger than planned at every accepted value. Placed, the top holds 29,682 cells and each partition 19,521 (without taps, run top-signoff-6), 185,850 in all against the planned 203,000; the routed partition holds 21,841 cells without taps and fill.
 
