@@ -99,6 +99,14 @@ export QUEUE_DENSITY = 0.60
 # timing-driven round in place of two it went back to 25% overflow and the tree's repair started
 # from -217 ps in place of -99 ps (trials on run main-signoff-1's netlist). The floorplan and
 # placement settings therefore stay as in run main-signoff-1.
+# The first timing-driven round, at 63% overflow, only weights the nets, and the second, below 50%,
+# keeps its repair. With both rounds kept, the first added 2,421 buffers (+11.9% of cell area) and
+# left the ready queue's region with no room over its target; after the second round the region's
+# placement diverged and the placer stopped on GPL-0305 (trial gp-keep-1 on the partition models
+# timed with their derates). With the first round kept as weights alone it goes back to its snapshot
+# at 18.8% overflow, as it did before (trial gp-keep-5); with neither round kept, at 24.8%
+# (trial gp-keep-0).
+export GPL_KEEP_OVERFLOW = 0.5
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 # The slot pool's free-slot search is packed after global placement, west of the ready queue. The
 # rest of the band's cells that global placement left in the same square and the repairs' buffers
