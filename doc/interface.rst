@@ -64,7 +64,7 @@ While ``launch_ready`` stays high, a wave is taken at the launch port by the lat
 
 A record that does not complete a wave waits for more records of its node. Two timers bound the wait. Inside its partition, a partially filled beat is sent on once its oldest record has waited more than ``BATCH_AGE`` core cycles. In the top, a partial wave is flushed once its oldest record has waited more than ``TIMEOUT`` core cycles, if ``CONTROL.TIMEOUT_ENABLE`` is set. A wave whose age passes ``TIMEOUT`` is queued within three core cycles, unless a case in the table holds the flush off. At most one flush is queued per cycle, so when several waves pass ``TIMEOUT`` in the same cycle, the k-th of them is queued within k + 2 core cycles. ``BATCH_AGE`` counts from the arrival of a partial beat's first record in its partition's coalescer, and ``TIMEOUT`` and the eviction order from the write of a wave's first record in the top, so records of different ports are ordered by their arrival, not by their acceptance.
 
-The top takes one beat per core cycle, and the partitions can hold many beats when the last batch is accepted. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64 + B`` core cycles while ``launch_ready`` is high, where B is the number of beats that the partitions hold at that edge and send to the top after it. B is at most 280.
+The top takes one beat per core cycle, and the partitions can hold many beats when the last batch is accepted. After the last batch is accepted, every record is therefore launched within ``BATCH_AGE + TIMEOUT + 64 + B + W`` core cycles while ``launch_ready`` is high, where B is the number of beats that the partitions hold at that edge and send to the top after it, and W is the number of waves waiting at the launch port at that edge. B is at most 280 and W at most 130.
 
 The top holds up to ``NODE_CONTEXTS`` (16 in this build) open waves, one per node. A record of a node that has no open wave opens one. When all contexts are in use, the context whose oldest record is oldest is evicted, passing over a context that the beat ahead is writing or whose timeout flush is pending. Its partial wave is queued for launch and the context is given to the new node. A partition holds up to four partial beats, one per node, and evicts the one whose oldest record is oldest.
 

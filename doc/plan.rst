@@ -23,7 +23,7 @@ Stage   Unit                Clock      Function
 
 The core side reads at most one FIFO entry per core cycle, so a port sustains at most one batch per core cycle. The write side closes ``batch_ready`` once more than six entries would be in use, which keeps one entry for the batch in the input register. An entry written on an se edge is read and seen as free by the write side at most three core cycles and two se cycles later (two synchronizer stages and the read on the core side, two synchronizer stages back). For any ``se_clk`` up to ``core_clk`` that is at most five se cycles, or six with the phase between the clocks, so the six entries cover it and such a port takes a batch on every ``se_clk`` edge while the top takes its beats and each batch makes at most one beat. The testbench holds a port to that at ``se_clk`` periods from 0.95 to 4.0 ns. The coalescer sends one beat per core cycle, so a stream of batches with more than eight active lanes is accepted at about half a batch per core cycle.
 
-The drain bound in *Donousa-WLP interface* (Ordering and delivery) has a term of one core cycle for each beat that the partitions hold when the last batch is accepted, because the top takes one beat per core cycle. A partition holds at most 35 beats. Its input register and FIFO together hold at most eight batches, since ``batch_ready`` is computed from the entries in use with the batch in the input register counted. The FIFO's read register, the two compaction stages and the coalescer's skid and work registers hold one batch each. A batch gives at most two beats, and records merged into a held partial beat never add one, so these 13 batches give at most 26 beats. The coalescer's four partial beats, the beat queue's four entries and the output register add nine. Eight partitions therefore hold at most 8 x 35 = 280 beats.
+The drain bound in *Donousa-WLP interface* (Ordering and delivery) has a term of one core cycle for each beat that the partitions hold when the last batch is accepted, because the top takes one beat per core cycle. A partition holds at most 35 beats. Its input register and FIFO together hold at most eight batches, since ``batch_ready`` is computed from the entries in use with the batch in the input register counted. The FIFO's read register, the two compaction stages and the coalescer's skid and work registers hold one batch each. A batch gives at most two beats, and records merged into a held partial beat never add one, so these 13 batches give at most 26 beats. The coalescer's four partial beats, the beat queue's four entries and the output register add nine. Eight partitions therefore hold at most 8 x 35 = 280 beats. The bound has a term of one core cycle for each wave that waits at the launch port at that edge too, since the launcher takes one wave per core cycle. A waiting wave holds one of the 128 wave slots until the launcher captures its data in the launch register or the skid register, which frees the slot, so at most 128 + 2 = 130 waves wait.
 
 Top
 ~~~
