@@ -176,5 +176,17 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # stage keeps the layout as routed when its route leaves as many violations as the router did.
 export ECO_ROUTE_END_ITERATION = 7
 
+# The placer buffers every input port. A record-batch input's budget is counted at the partition pin
+# (input delay 45% of the se_clk period there, with the partition's own derated setup behind it), so
+# the top's buffer comes out of the partition's margin: with it, 33 batch index and lane mask pins
+# missed setup at SS by up to 8.3 ps (run main-signoff-3). The routed ECO removes the buffer where
+# setup at the pin is under 5 ps. The flow's constraints leave these inputs' hold to the partition,
+# and sign-off times it: 33.6 ps at FF at worst with the buffers (same run).
+export ECO_UNBUFFER_SLACK = 5
+# The routed ECO sizes up the driver of each clock net with a sink over 62 ps of slew at SS. Sign-off
+# limits clock-pin slew to 60 ps at TT, and 7 sinks of a context's gated branch stood at 69.1 ps at TT
+# and 77.5 ps at SS (run main-signoff-3).
+export ECO_CLOCK_SLEW = 62
+
 # Reports
 export SKIP_REPORT_METRICS = 1
