@@ -167,6 +167,13 @@ foreach line [split [read $in] \n] {
 }
 close $in
 puts "eco: $drc_count violations in [file tail $drc_report], on [dict size $drc_nets] signal nets: [dict keys $drc_nets]"
+# ECO_ROUTER_NETS = 0 leaves the nets of the router's violations as routed. The stage then keeps its
+# own route only if that leaves no violation on the nets that it routes, since the router's stay.
+set router_nets [expr {![info exists ::env(ECO_ROUTER_NETS)] || $::env(ECO_ROUTER_NETS)}]
+if {!$router_nets} {
+  puts "eco: the nets of the router's violations stay as routed"
+  set drc_nets [dict create]
+}
 
 # The stage is meant for the last few violations. Above ECO_DRC_LIMIT violations (default 500) in
 # the router's report it leaves the layout as routed, and sign-off judges the router's database.
@@ -422,7 +429,10 @@ if {[env_var_exists_and_non_empty ECO_UNBUFFER_SLACK]} {
 } else {
   set unbuffered {}
 }
-repair_design_helper
+# ECO_DESIGN_REPAIR = 0 leaves slew, capacitance and fanout as routed
+if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
+  repair_design_helper
+}
 
 # Clock nets whose sinks' slew at the slow corner passes ECO_CLOCK_SLEW (ps) get their driver one
 # size up. Sign-off limits clock-pin slew at the typical corner, and on the top the slow corner's
@@ -438,13 +448,16 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
 # the kit, so it needs no new wiring. Sized and added cells did: routed again among held wiring, the
 # nets of 451 such cells left 651 violations against the router's 7, and the stage kept the layout
 # as routed (run main-signoff-3).
-if {[worst_slack -max] < 0} {
+# ECO_SETUP_REPAIR = 0 leaves it out.
+if {(![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)) && [worst_slack -max] < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
 }
 if {[worst_slack -min] < 0} {
   repair_timing_helper -hold
 }
+puts [format "eco: after the repair, before routing, setup slack %.1f ps, hold slack %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
 
 # Collect new and resized cells
 set changed [dict create]
@@ -548,7 +561,7 @@ for {set round 1} {$round <= 3} {incr round} {
   unset ::env(ECO_ROUTE_NETS)
   lassign [check_routed_nets $routed_odb $routed] count met
   puts "eco: round $round, $count violations on the routed nets, with [llength $met] other nets: $met"
-  if {!$count || ![llength $met] || ($drc_count > 0 && $count >= $drc_count)} {
+  if {!$count || ![llength $met] || ($router_nets && $drc_count > 0 && $count >= $drc_count)} {
     break
   }
   foreach name $met {
@@ -558,7 +571,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # Keep the layout as routed when the stage's own route leaves as many violations as the router did.
 # Each further round only adds the nets that its wiring meets: on run top-pins-1's route the first
 # round left 909 violations on 1,189 nets where the router had left 202, and the second took 1,702.
-if {$count >= $drc_count && $count > 0} {
+# With the router's nets left as routed, any violation on the stage's own nets is one more.
+set allowed [expr {$router_nets ? $drc_count : 1}]
+if {$count >= $allowed && $count > 0} {
   file copy -force $source_odb $result_odb
   file mtime $result_odb [clock seconds]
   puts "eco: $count violations left on the routed nets, against the router's $drc_count; the layout is left as routed, $source_odb copied to $result_odb"

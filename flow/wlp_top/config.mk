@@ -183,10 +183,19 @@ export ECO_ROUTE_END_ITERATION = 7
 # setup at the pin is under 5 ps. The flow's constraints leave these inputs' hold to the partition,
 # and sign-off times it: 33.6 ps at FF at worst with the buffers (same run).
 export ECO_UNBUFFER_SLACK = 5
-# The routed ECO sizes up the driver of each clock net with a sink over 62 ps of slew at SS. Sign-off
+# The routed ECO sizes up the driver of each clock net with a sink over 66 ps of slew at SS. Sign-off
 # limits clock-pin slew to 60 ps at TT, and 7 sinks of a context's gated branch stood at 69.1 ps at TT
-# and 77.5 ps at SS (run main-signoff-3).
-export ECO_CLOCK_SLEW = 62
+# and 77.5 ps at SS (run main-signoff-3), about 1.12 times as much at SS.
+export ECO_CLOCK_SLEW = 66
+# The top's routed ECO makes only those edits, and hold repair, and leaves the router's own
+# violations as routed. With slew repair (52 buffers), setup repair by threshold-voltage swaps (465
+# cells, which brought 40 hold endpoints and 41 hold buffers) and the router's 4 nets, its route of
+# 408 nets among held wiring left 398 violations, most at the north end of pair 0's channel and 50
+# on the router's nets with the clock trunk, while the 208 port nets had none (run main-signoff-3's
+# routed database, first ECO).
+export ECO_DESIGN_REPAIR = 0
+export ECO_SETUP_REPAIR = 0
+export ECO_ROUTER_NETS = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 1
