@@ -454,7 +454,12 @@ if {(![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)) && [wor
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
 }
 if {[worst_slack -min] < 0} {
-  repair_timing_helper -hold
+  # ECO_HOLD_MARGIN (ps) takes the place of the flow's hold margin here
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  } else {
+    repair_timing_helper -hold
+  }
 }
 puts [format "eco: after the repair, before routing, setup slack %.1f ps, hold slack %.1f ps" \
   [worst_slack -max] [worst_slack -min]]

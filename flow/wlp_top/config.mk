@@ -196,6 +196,10 @@ export ECO_CLOCK_SLEW = 66
 export ECO_DESIGN_REPAIR = 0
 export ECO_SETUP_REPAIR = 0
 export ECO_ROUTER_NETS = 0
+# Hold repair aims at 2 ps, for the misses alone: at the flow's 10 ps it put 33 buffers on 31
+# endpoints, and their route among held wiring left 24 violations after one round and 371 at the
+# start of the second (second ECO on the same database).
+export ECO_HOLD_MARGIN = 2
 
 # Reports
 export SKIP_REPORT_METRICS = 1
