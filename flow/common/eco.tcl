@@ -553,7 +553,8 @@ write_db $edited_odb
 # a design-rule violation. The router does not apply every rule between its own wiring and special
 # wiring, and an M3 corner spacing to a held net was found only at sign-off.
 set list_file [file join $::env(OBJECTS_DIR) 5_4_eco_nets.txt]
-for {set round 1} {$round <= 3} {incr round} {
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco: round $round, routing again [dict size $routed] nets: [dict keys $routed]"
   set out [open $list_file w]
   puts $out [join [dict keys $routed] \n]

@@ -200,6 +200,10 @@ export ECO_ROUTER_NETS = 0
 # endpoints, and their route among held wiring left 24 violations after one round and 371 at the
 # start of the second (second ECO on the same database).
 export ECO_HOLD_MARGIN = 2
+# Up to six rounds of the ECO's own route, each adding the nets that its wiring meets: with three,
+# the 220 nets of those edits came to 3, 2 and 3 corner-spacing violations against held wiring after
+# each round, and the stage kept the layout as routed (third ECO on run main-signoff-3's database).
+export ECO_ROUTE_ROUNDS = 6
 
 # Reports
 export SKIP_REPORT_METRICS = 1
