@@ -453,7 +453,8 @@ if {(![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)) && [wor
   repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
 }
-if {[worst_slack -min] < 0} {
+# ECO_HOLD_REPAIR = 0 leaves hold as routed.
+if {(![info exists ::env(ECO_HOLD_REPAIR)] || $::env(ECO_HOLD_REPAIR)) && [worst_slack -min] < 0} {
   # ECO_HOLD_MARGIN (ps) takes the place of the flow's hold margin here
   if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose

@@ -183,27 +183,18 @@ export ECO_ROUTE_END_ITERATION = 7
 # setup at the pin is under 5 ps. The flow's constraints leave these inputs' hold to the partition,
 # and sign-off times it: 33.6 ps at FF at worst with the buffers (same run).
 export ECO_UNBUFFER_SLACK = 5
-# The routed ECO sizes up the driver of each clock net with a sink over 66 ps of slew at SS. Sign-off
-# limits clock-pin slew to 60 ps at TT, and 7 sinks of a context's gated branch stood at 69.1 ps at TT
-# and 77.5 ps at SS (run main-signoff-3), about 1.12 times as much at SS.
-export ECO_CLOCK_SLEW = 66
-# The top's routed ECO makes only those edits, and hold repair, and leaves the router's own
-# violations as routed. With slew repair (52 buffers), setup repair by threshold-voltage swaps (465
-# cells, which brought 40 hold endpoints and 41 hold buffers) and the router's 4 nets, its route of
-# 408 nets among held wiring left 398 violations, most at the north end of pair 0's channel and 50
-# on the router's nets with the clock trunk, while the 208 port nets had none (run main-signoff-3's
-# routed database, first ECO).
+# The top's routed ECO makes that edit alone, and leaves the router's own violations as routed. Its
+# route of other edits among held wiring did not converge on run main-signoff-3's database: with
+# slew repair, threshold-voltage swaps for setup, hold repair at 10 ps and the router's nets, 408 nets
+# left 398 violations, none of them on the 208 port nets (trial ms3-eco-1); with the port nets, one
+# clock leaf driver sized up for the clock-pin slew at TT and 5 hold buffers at 2 ps, the router
+# routed 220 nets clean in each round, but its wiring met held nets at corner spacing, which the
+# router does not check against held wiring: 3, 2, 3 and 7 markers after rounds 1 to 4 (trials
+# ms3-eco-3 and ms3-eco-4).
 export ECO_DESIGN_REPAIR = 0
 export ECO_SETUP_REPAIR = 0
+export ECO_HOLD_REPAIR = 0
 export ECO_ROUTER_NETS = 0
-# Hold repair aims at 2 ps, for the misses alone: at the flow's 10 ps it put 33 buffers on 31
-# endpoints, and their route among held wiring left 24 violations after one round and 371 at the
-# start of the second (second ECO on the same database).
-export ECO_HOLD_MARGIN = 2
-# Up to six rounds of the ECO's own route, each adding the nets that its wiring meets: with three,
-# the 220 nets of those edits came to 3, 2 and 3 corner-spacing violations against held wiring after
-# each round, and the stage kept the layout as routed (third ECO on run main-signoff-3's database).
-export ECO_ROUTE_ROUNDS = 6
 
 # Reports
 export SKIP_REPORT_METRICS = 1
