@@ -274,134 +274,6 @@ proc vt_twin {master} {
   return $base
 }
 
-# A timing figure that is a number and not infinite
-proc finite {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
-}
-
-# Remove the buffer between an input port and a partition pin where the pin's setup slack is under
-# the margin (ps). Returns the ports' nets, which now reach the pins and are routed again.
-proc unbuffer_block_inputs {margin} {
-  set block [ord::get_db_block]
-  set names {}
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {![[$buffer getMaster] isCore] || ![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set out {}
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
-    }
-    if {$out eq "" || $out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]]} {
-      continue
-    }
-    set load {}
-    foreach iterm [$out getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        set load $iterm
-      }
-    }
-    if {![[[$load getInst] getMaster] isBlock]} {
-      continue
-    }
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    # An unconstrained pin reads an infinite slack, which passes over it
-    set setup [get_property $pin slack_max]
-    if {![finite $setup] || $setup >= $margin} {
-      continue
-    }
-    # Where the constraints time hold at the pin, it keeps the flow's margin without the buffer's
-    # delay. Where they leave it out (the top's record-batch inputs, which the partition holds
-    # itself), sign-off times it.
-    set buffer_pin [get_pins [$buffer getName]/[[[lindex [$net getITerms] 0] getMTerm] getName]]
-    set hold [get_property $pin slack_min]
-    if {[finite $hold]} {
-      set delay [expr {[get_property $pin arrival_min_fall] - [get_property $buffer_pin arrival_min_fall]}]
-      if {$hold - $delay < $::env(HOLD_SLACK_MARGIN)} {
-        puts [format "eco: %s kept, hold %.1f ps less %.1f ps of buffer" [$buffer getName] $hold $delay]
-        continue
-      }
-    }
-    lappend names [$buffer getName]
-    lappend nets [$bterm getName]
-  }
-  if {![llength $names]} {
-    puts "eco: no input buffer to remove"
-    return {}
-  }
-  remove_buffers {*}$names
-  set result {}
-  foreach name $nets {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {[llength [$net getITerms]] != 1 || ![[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
-      utl::error FLW 955 "eco: port $name does not reach its partition pin after its buffer was removed"
-    }
-    lappend result $net
-  }
-  puts "eco: [llength $names] input buffers removed between ports and partition pins, setup slack under $margin ps: $names"
-  return $result
-}
-
-# Size up the driver of each clock net with a sink over the slew limit (ps), the worst of the
-# corners loaded
-proc resize_clock_drivers {limit} {
-  set resized {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        continue
-      }
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
-    if {$driver eq "" || $worst <= $limit} {
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^BUFx(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> size f suffix]} {
-      puts "eco: [$net getName] at [format %.1f $worst] ps, driver $master not a buffer, left"
-      continue
-    }
-    set next {}
-    foreach candidate {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
-      regexp {BUFx(\d+)} $candidate -> candidate_size
-      if {$candidate_size > $size} {
-        set next ${candidate}_$suffix
-        break
-      }
-    }
-    set next_master [[ord::get_db] findMaster $next]
-    if {$next eq "" || $next_master eq "NULL"} {
-      puts "eco: [$net getName] at [format %.1f $worst] ps, no larger buffer than $master"
-      continue
-    }
-    $driver swapMaster $next_master
-    lappend resized "[$driver getName] $master->$next ([format %.1f $worst] ps)"
-  }
-  puts "eco: [llength $resized] clock drivers one size up for sinks over $limit ps: [join $resized {, }]"
-}
-
 # Read the wiring as routed
 read_routed_parasitics $source_odb $corners
 report_electrical "as routed" $corners
@@ -422,24 +294,9 @@ source_step_tcl PRE GLOBAL_ROUTE
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Input buffers between a port and a partition pin, where setup at the pin misses by less than
-# ECO_UNBUFFER_SLACK (ps) of margin. Set only where the level asks for it.
-if {[env_var_exists_and_non_empty ECO_UNBUFFER_SLACK]} {
-  set unbuffered [unbuffer_block_inputs $::env(ECO_UNBUFFER_SLACK)]
-} else {
-  set unbuffered {}
-}
 # ECO_DESIGN_REPAIR = 0 leaves slew, capacitance and fanout as routed
 if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
   repair_design_helper
-}
-
-# Clock nets whose sinks' slew at the slow corner passes ECO_CLOCK_SLEW (ps) get their driver one
-# size up. Sign-off limits clock-pin slew at the typical corner, and on the top the slow corner's
-# slew stood about 1.12 times the typical's at the same pin (77.5 against 69.1 ps, run
-# main-signoff-3). Set only where the level asks for it.
-if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
-  resize_clock_drivers $::env(ECO_CLOCK_SLEW)
 }
 
 # Repair setup, then hold, only where the routed layout misses it. Setup comes first, since its
@@ -486,8 +343,18 @@ foreach name [dict keys $swapped] {
 puts "eco: [dict size $swapped] cells swapped for another threshold voltage, kept in place with their wiring"
 puts "eco: [dict size $changed] new or resized cells: [dict keys $changed]"
 
+# Threshold-voltage swaps alone need no routing: fill the rows again and write the layout
+if {![dict size $changed] && ![dict size $drc_nets] && [dict size $swapped]} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $result_odb
+  puts "eco: wrote $result_odb with the swaps alone"
+  exit
+}
+
 # Leave the layout as it is when nothing needs repair
-if {![dict size $changed] && ![dict size $drc_nets] && ![llength $unbuffered] && ![dict size $swapped]} {
+if {![dict size $changed] && ![dict size $drc_nets]} {
   file copy -force $source_odb $result_odb
   file mtime $result_odb [clock seconds]
   puts "eco: nothing to repair, $source_odb copied to $result_odb"
@@ -523,12 +390,6 @@ dict for {name inst} $changed {
         odb::dbWire_destroy [$net getWire]
       }
     }
-  }
-}
-foreach net $unbuffered {
-  dict set routed [$net getName] 1
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
   }
 }
 dict for {name net} $drc_nets {

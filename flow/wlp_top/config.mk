@@ -176,21 +176,15 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # stage keeps the layout as routed when its route leaves as many violations as the router did.
 export ECO_ROUTE_END_ITERATION = 7
 
-# The placer buffers every input port. A record-batch input's budget is counted at the partition pin
-# (input delay 45% of the se_clk period there, with the partition's own derated setup behind it), so
-# the top's buffer comes out of the partition's margin: with it, 33 batch index and lane mask pins
-# missed setup at SS by up to 8.3 ps (run main-signoff-3). The routed ECO removes the buffer where
-# setup at the pin is under 5 ps. The flow's constraints leave these inputs' hold to the partition,
-# and sign-off times it: 33.6 ps at FF at worst with the buffers (same run).
-export ECO_UNBUFFER_SLACK = 5
-# The top's routed ECO makes that edit alone, and leaves the router's own violations as routed. Its
-# route of other edits among held wiring did not converge on run main-signoff-3's database: with
-# slew repair, threshold-voltage swaps for setup, hold repair at 10 ps and the router's nets, 408 nets
-# left 398 violations, none of them on the 208 port nets (trial ms3-eco-1); with the port nets, one
-# clock leaf driver sized up for the clock-pin slew at TT and 5 hold buffers at 2 ps, the router
-# routed 220 nets clean in each round, but its wiring met held nets at corner spacing, which the
-# router does not check against held wiring: 3, 2, 3 and 7 markers after rounds 1 to 4 (trials
-# ms3-eco-3 and ms3-eco-4).
+# The top's routed ECO leaves the layout as routed, since its own route of any edit among the held
+# wiring did not converge on run main-signoff-3's database (trials ms3-eco-1 to 4, in the run's
+# record): with slew repair, threshold-voltage swaps for setup, hold repair at 10 ps and the router's
+# nets, 408 nets left 398 violations; with one clock leaf driver sized up and 5 hold buffers at 2 ps
+# (and the ports of trial ms3-eco-5 below), the router routed 220 nets clean in each round, but its
+# wiring met held nets at corner spacing, which the router does not check against held wiring: 3,
+# 2, 3 and 7 markers after rounds 1 to 4. Removing the input buffers before the 208 record-batch
+# partition pins that missed setup routed clean (trial ms3-eco-5), but sign-off requires a buffer
+# between each port and its logic (electrical, port_buffers).
 export ECO_DESIGN_REPAIR = 0
 export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_REPAIR = 0
