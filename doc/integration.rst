@@ -204,7 +204,7 @@ What the slow and fast models give at the pins, against the clock at its pin (re
 
 The negative setup and the large hold at the ``core_clk`` and ``cfg_clk`` ports are the clocks' insertion: data is checked at the registers, about 390 ps after the edge at the pin. A chip tree that delivers the pin early by the register mean turns them back into ordinary figures. The record-batch inputs carry the partition's own hold delay, which is why their hold is negative.
 
-The models carry the block's on-chip variation in their setup and hold checks. ``write_timing_model`` leaves out the 5% derates that the block is signed off with, so ``flow/views/write_model.tcl`` times every input check again with the derates in the same session and writes those values into the model. Timed again without the derates, the checks must agree with ``write_timing_model``'s within 0.5 ps, or the session stops. On the release run the slow model's setup at ``launch_ready`` (-183.2 ps) stood 31.7 ps below the block's own timing of that port with its derates (-151.6 ps). With the checks timed again on the routed top of run top-queue-2, ``make views-check`` finds the model at -131.5 ps against -132.5 ps on the layout, and every record-batch group within 0.1 ps. The delay arcs (clock to output) are left as written, because your own timing applies its derates to them. No check measures the hold figures of the fast model against the layout yet.
+The models carry the block's on-chip variation in their setup and hold checks. ``write_timing_model`` leaves out the 5% derates that the block is signed off with, so every model that the project writes has each input check timed again with the derates in the same session, and those values written into the model (``flow/views/derate_checks.tcl``): the block's own models (``flow/views/write_model.tcl``) and the port partition's models that the top's flow, sign-off and these models read (``flow/wlp_port/write_views.tcl``). Timed again without the derates, the checks must agree with ``write_timing_model``'s within 0.5 ps, or the session stops. In run main-signoff-3 the derates moved the partition's checks by up to 83.0 ps in its slow model (60.2 ps typical, 49.7 ps fast), and the block's sign-off on those models found 33 record-batch pins of the partitions short of setup at SS by up to 8.3 ps, which flat timing across both levels of the same layouts confirms (-5.0 ps at the partitions' input registers). Those pins are not closed: the partition's constraints count the 45% input delay at its own pin, so the block's port buffer and wire before it, about 18 ps at SS, come out of the partition's margin. With the checks timed again on the routed top of run top-queue-2, ``make views-check`` found the block's model at ``launch_ready`` at -131.5 ps against -132.5 ps on the layout, and every record-batch group within 0.1 ps. The delay arcs (clock to output) are left as written, because your own timing applies its derates to them. No check measures the hold figures of the fast model against the layout yet.
 
 Resets
 ------

@@ -523,3 +523,36 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 20
      - 5,297.1
      - ``main_signoff_2.rst``
+   * - gp-keep-1, gp-keep-5, gp-keep-0, gp-notd
+     - wlp_top
+     - 9459a5a to 6c60ffc
+     - global placement of the same netlist with each timing-driven round keeping its repair (GPL-0305), the first round re-weighting only (reverts to its snapshot at 18.8% overflow; taken as commit 6c60ffc), neither round keeping it (24.8%), no timing-driven rounds (24.7%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``main_signoff_3.rst``
+   * - main-signoff-3
+     - both
+     - 6c60ffc (the partition from 9459a5a, see record)
+     - ``make signoff`` in a clean clone, started again after GPL-0305 in the first start: partition SIGNOFF PASS (28 groups); top SIGNOFF FAIL, 23 groups passed, 7 routing violations, 1 LVS short, 2 DRC rule items at one bend of the clock trunk, clock port skew 50.3 ps and clock-pin slew 69.1 ps at TT; stopped while writing the views
+     - -87.2
+     - -32,840 (1,218 endpoints)
+     - -9.2 (func and shift, FF)
+     - 0
+     - 7
+     - 5,408.6
+     - ``main_signoff_3.rst``
+   * - ms3-eco-1 to ms3-eco-5
+     - wlp_top
+     - 10a18e2 to b92e2e2
+     - routed ECO trials on run main-signoff-3's routed database: port unbuffering, clock driver sizing and hold repair, with and without slew and threshold-voltage repair; none taken (the unbuffered ports routed clean but fail sign-off's port_buffers)
+     - -87.2 (as routed)
+     - -
+     - -9.2 (as routed)
+     - -
+     - 398, 24, 3, 7 and 0 on the routed nets
+     - -
+     - ``main_signoff_3.rst``
