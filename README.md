@@ -79,7 +79,7 @@ The flow needs these tools on the machine: `signoff` (the sign-off command, whic
 
 ## Open items
 
-Each miss below has its row in `signoff/pending`; the last three items are not sign-off misses. Figures are from run main-signoff-3 unless another run is named, and `runs/main_signoff_3.rst` gives each in full.
+Each sign-off miss below, and each miss of the project's own checks, has its row in `signoff/pending`. Figures are from run main-signoff-3 unless another run is named, and `runs/main_signoff_3.rst` gives each in full.
 
 - Setup at SS: -87.2 ps, 1,218 endpoints. 630 start at the context select (508 of them SRAM write masks, up to -62.3 ps), 532 at `launch_ready` (512 `launch_index` inputs, up to -47.3 ps), 22 at the context positions (-87.2 ps, to `context_open`), and 33 are record-batch partition pins (up to -8.3 ps). The routed clock tree sets most of it. The context positions' gated branches reach their registers up to 100 ps after the register branches that capture from them (0.520 against 0.420 ns on the worst path, with the derates); after five balancing rounds the tree's estimate still had branches from 423.3 to 476.1 ps against a target of 431.2 ps. The launch registers stand 7.6 ps after the register that `launch_ready`'s input delay counts from on the routed tree, against 36.1 ps after the mean on the tree's estimate. The record-batch pins miss because the partition's models now carry its derates (up to 83.0 ps on its slow model's checks) and the top's input buffer, 17.9 ps at SS, comes out of the pin's budget; flat timing across both levels of the same layouts gives -5.0 ps at the partitions' input registers.
 - The record-batch pins need the partition's constraints to leave room for the top's port buffer. The plan counts the 45% input delay at the top's pins, the partition's constraints count it at the partition's pins, and the top's port buffer and wire between them (about 18 ps at SS) come out of the partition's margin, which the derated models now show. Removing the buffers fixes setup at the 33 pins but fails sign-off's `port_buffers` (trial ms3-eco-5). The partition has to be built again for it.
